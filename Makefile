@@ -17,7 +17,8 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: synth trial-synth floorplan gpl place reports image early check-floorplan check-floorplan-fault ci FORCE
+.PHONY: synth trial-synth floorplan gpl place reports image early check-floorplan check-floorplan-fault \
+  check-floorplan-edge ci FORCE
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -126,7 +127,7 @@ check-floorplan: $(PLACED)
 # The check must fail on a damaged copy of the placed database, item by item.
 FAULT_ITEMS := macros/u_delay_line/pins pins/sides halos reserved/M6/tracks reserved/M7/shapes layers/signal \
   macros/overlap supply/connected
-check-floorplan-fault: $(PLACED)
+check-floorplan-fault: $(PLACED) check-floorplan-edge
 	@mkdir -p $(BUILD)/cases
 	$(ODB_SCRIPT) tests/cases/floorplan_faults.py $(PLACED) $(BUILD)/cases/faulty.odb > $(LOGS)/faults.log 2>&1 || (tail $(LOGS)/faults.log; false)
 	@if $(ODB_SCRIPT) scripts/check_floorplan.py $(BUILD)/cases/faulty.odb tests/cases/floorplan_layers_m8.tcl \
@@ -135,6 +136,31 @@ check-floorplan-fault: $(PLACED)
 	  grep -q "^FAIL $$item:" $(BUILD)/cases/check_faulty.txt || { echo "missed: $$item"; exit 1; }; \
 	done
 	@grep -E "^(FAIL|FLOORPLAN)" $(BUILD)/cases/check_faulty.txt
+
+# At the core that synthesis gave before the freeze (149.418 x 238.950 um), make_tracks ends the M6
+# grid one track short, and that track is a reserved one 6 nm inside the die edge. The case builds
+# this floorplan through the rules stage, which must block the track, then removes the obstruction,
+# and the check must find exactly that track open.
+EDGE := $(BUILD)/cases/edge
+EDGE_LOG := $(EDGE)/stages.log
+check-floorplan-edge: $(BUILD)/synth.v
+	@mkdir -p $(EDGE)
+	@ln -sf $(abspath $(BUILD)/synth.v) $(EDGE)/synth.v
+	FLOW_BUILD=$(EDGE) $(OPENROAD) -log $(EDGE)/1_floorplan.log tests/cases/floorplan_edge.tcl > /dev/null
+	( $(ODB_SCRIPT) flow/scan.py $(EDGE)/1_floorplan.odb $(EDGE)/2_scan.odb && \
+	  $(ODB_SCRIPT) flow/macros.py $(EDGE)/2_scan.odb $(EDGE)/3_macros.odb && \
+	  $(ODB_SCRIPT) flow/pins.py $(EDGE)/3_macros.odb $(EDGE)/4_pins.odb && \
+	  FLOW_BUILD=$(EDGE) $(OPENROAD) flow/grid.tcl && \
+	  $(ODB_SCRIPT) flow/rules.py $(EDGE)/5_grid.odb $(EDGE)/6_rules.odb && \
+	  $(ODB_SCRIPT) tests/cases/floorplan_edge_fault.py $(EDGE)/6_rules.odb $(EDGE)/faulty.odb ) \
+	  > $(EDGE_LOG) 2>&1 || (tail -3 $(EDGE_LOG); false)
+	@grep -E "^(rules|edge):" $(EDGE_LOG)
+	@$(ODB_SCRIPT) scripts/check_floorplan.py $(EDGE)/faulty.odb > $(EDGE)/check_faulty.txt 2>&1 || true
+	@grep -E "^(PASS|FAIL) reserved/" $(EDGE)/check_faulty.txt
+	@grep -q "^FAIL reserved/M6/obstructions: 941 of 942 " $(EDGE)/check_faulty.txt || \
+	  { echo "check_floorplan missed the open M6 track"; exit 1; }
+	@test "$$(grep -c -E '^PASS reserved/(M6/(tracks|shapes)|M7/)' $(EDGE)/check_faulty.txt)" = 5 || \
+	  { echo "check_floorplan failed a reserved item that the case left intact"; exit 1; }
 
 include flow/backend.mk
 

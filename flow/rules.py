@@ -38,22 +38,35 @@ for layer_name in ("M6", "M7"):
     if vertical:
         patterns = [grid.getGridPatternX(index) for index in range(grid.getNumGridPatternsX())]
         kept = [grid.getGridPatternY(index) for index in range(grid.getNumGridPatternsY())]
+        low, high = die.xMin(), die.xMax()
     else:
         patterns = [grid.getGridPatternY(index) for index in range(grid.getNumGridPatternsY())]
         kept = [grid.getGridPatternX(index) for index in range(grid.getNumGridPatternsX())]
+        low, high = die.yMin(), die.yMax()
     if len(patterns) != 1:
         sys.exit(f"rules: {layer_name} has {len(patterns)} track patterns, expected one")
     origin, count, step = patterns[0]
-    odb.dbTrackGrid.destroy(grid)
+    first = low + (origin - low) % step
+    skipped = (origin - first) // step
 
+    # Reserved tracks are counted over the die, not over the routing grid. make_tracks leaves out a
+    # last track whose wire would cross the die edge, but the chip's feedthrough still runs there
+    # and reaches into the block.
+    reserved = list(range(first + (reserved_every - 1) * step, high, reserved_every * step))
+
+    odb.dbTrackGrid.destroy(grid)
     grid = odb.dbTrackGrid.create(block, layer)
     for other_origin, other_count, other_step in kept:
         if vertical:
             grid.addGridPatternY(other_origin, other_count, other_step)
         else:
             grid.addGridPatternX(other_origin, other_count, other_step)
-    for index in range(reserved_every - 1):
+    routable = 0
+    for index in range(reserved_every):
         groups = (count - index + reserved_every - 1) // reserved_every
+        if (skipped + index) % reserved_every == reserved_every - 1 or groups <= 0:
+            continue
+        routable += groups
         if vertical:
             grid.addGridPatternX(origin + index * step, groups, reserved_every * step)
         else:
@@ -62,29 +75,26 @@ for layer_name in ("M6", "M7"):
     # The grid is built before the obstructions exist, so check that no supply shape or via pad
     # comes within a wire and its spacing of a reserved track.
     half_width = layer.getWidth() // 2
-    reserved = [origin + index * step for index in range(reserved_every - 1, count, reserved_every)]
     for net in block.getNets():
         if not net.isSpecial():
             continue
         for swire in net.getSWires():
             for sbox in swire.getWires():
                 for x1, y1, x2, y2 in shapes_on(sbox, layer_name):
-                    low, high = (x1, x2) if vertical else (y1, y2)
+                    near, far = (x1, x2) if vertical else (y1, y2)
                     keep_out = half_width + layer.getSpacing(min(x2 - x1, y2 - y1), max(x2 - x1, y2 - y1))
-                    first = max((low - keep_out - origin) // step, 0)
-                    for index in range(first, (high + keep_out - origin) // step + 1):
-                        center = origin + index * step
-                        if index % reserved_every == reserved_every - 1 and low - keep_out < center < high + keep_out:
+                    start = max((near - keep_out - first) // step, 0)
+                    for index in range(start, (far + keep_out - first) // step + 1):
+                        center = first + index * step
+                        if index % reserved_every == reserved_every - 1 and near - keep_out < center < far + keep_out:
                             sys.exit(f"rules: {net.getName()} shape on {layer_name} at ({x1}, {y1}) to ({x2}, {y2}) "
                                      f"meets the reserved track at {center}")
 
-    blocked = 0
     for center in reserved:
         if vertical:
             odb.dbObstruction_create(block, layer, center - half_width, die.yMin(), center + half_width, die.yMax())
         else:
             odb.dbObstruction_create(block, layer, die.xMin(), center - half_width, die.xMax(), center + half_width)
-        blocked += 1
-    print(f"rules: {layer_name} keeps {count - blocked} of {count} tracks, {blocked} reserved and blocked")
+    print(f"rules: {layer_name} keeps {routable} of {count} tracks, {len(reserved)} reserved and blocked")
 
 design.writeDb(target)
