@@ -219,10 +219,13 @@ check-idle-case: $(BUILD)/synth.v
 
 # SIGN-OFF
 # Everything from the checkout to GDS and views, the sign-off command, then our own checks.
-# A failing item does not stop the rest, and the target fails if anything failed.
+# A failing item does not stop the rest, and the target fails if anything failed. Make runs a
+# recipe line that holds $(MAKE) even under -n, so the sign-off command keeps a line of its own
+# and a dry run only prints it. The misses are collected in a file across the lines.
+SIGNOFF_MISSES := $(BUILD)/signoff.misses
 signoff:
-	@status=0; \
-	$(MAKE) final gds views || exit 1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k checks || status=1; \
-	exit $$status
+	$(MAKE) final gds views
+	@rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/$(TOP).toml -j $(THREADS) || echo "signoff run" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k checks || echo "own checks" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed $$(paste -sd, $(SIGNOFF_MISSES))"; exit 1; fi
