@@ -3,13 +3,139 @@ Integration notes
 
 Edenton-MDS is delivered as one hardened block, ``edenton_mds``, with its GDS, LEF abstract, Liberty views at the slow and fast corners, netlist, parasitics and the two SDC files. These notes give what the chip level must provide and what it can rely on. The interface note gives the function at the ports.
 
-Clocks and resets
------------------
+Pins
+----
 
-- ``core_clk`` is the sample clock divided by two, 900 MHz. The divider lies outside the block, so the chip must deliver the divided clock itself at the ``core_clk`` pin, and the equalizer's samples must be launched from that clock or its phase at the boundary.
-- ``apb_pclk`` is 200 MHz and asynchronous to ``core_clk``. The block synchronizes everything that crosses, so the chip needs no relation between the two.
-- ``core_rst_n`` and ``apb_presetn`` are active low and may change asynchronously. Each must stay low for at least 4 cycles of its clock, and both its edges pass its own two-flop synchronizer inside the block, so the block enters reset two cycles after the fall. Either reset may be applied alone, as the interface note describes.
-- In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1. The tester holds both resets inactive while the chains shift.
+The die is 152.604 x 243.000 um, portrait, with the core 1.080 um inside every edge. Every signal pin is 0.024 um wide and reaches 0.300 um in from the die edge, on M4 along the west and east edges and on M5 along the south edge. The north edge has no pins. Positions are pin centres from the die origin. Buses start with their highest bit at the north end of the west and east edges and at the west end of the south edge. The pitch is 1.008 um on the west and east edges and 0.624 um on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Centres (um)
+     - Budget outside the block in ``func``, max / min
+   * - west
+     - M4
+     - ``core_clk``
+     - y 80.364
+     - clock
+   * - west
+     - M4
+     - ``core_rst_n``
+     - y 79.356
+     - 500 / 50 ps input, bounded to 1,111 ps
+   * - west
+     - M4
+     - ``smp_gate``, ``smp_zone[7:0]``, ``smp_data1[5:0]``, ``smp_data0[5:0]``
+     - y 78.348 down to 58.188
+     - 500 / 50 ps input
+   * - east
+     - M4
+     - ``rec_valid``, ``rec_ready``
+     - y 72.300, 71.292
+     - 560 / 0 ps output, 560 / 50 ps input
+   * - east
+     - M4
+     - ``rec_data[63:0]``
+     - y 70.284 down to 6.780
+     - 560 / 0 ps output
+   * - south
+     - M5
+     - ``apb_pclk``
+     - x 5.052
+     - clock
+   * - south
+     - M5
+     - ``apb_presetn``
+     - x 5.676
+     - 2.2 ns / 50 ps input, bounded to 5,000 ps
+   * - south
+     - M5
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``
+     - x 6.300 to 41.868
+     - 2.2 ns / 50 ps input
+   * - south
+     - M5
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - x 42.492 to 63.708
+     - 2.2 ns / 0 ps output
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[8:0]``
+     - x 64.332 to 69.948
+     - 500 / 50 ps input
+   * - south
+     - M5
+     - ``scan_out[8:0]``
+     - x 70.572 to 75.564
+     - 560 / 0 ps output
+
+In the ``shift`` mode every port has 2.0 ns of input and output delay (min 50 ps for inputs and 0 for outputs). The two resets are asynchronous at the pin, so they are bounded to one period of their clock instead of being timed to an edge. Signals use M1 to M7 inside the block, and M8 and M9 carry the supply mesh.
+
+Clocks
+------
+
+``core_clk`` is the sample clock divided by two. The divider lies outside the block, so the chip delivers the divided clock at the ``core_clk`` pin, and the equalizer's samples must be launched from that clock or its phase at the boundary. ``apb_pclk`` is asynchronous to ``core_clk``. The block synchronizes everything that crosses, so the chip needs no relation between the two. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1.
+
+The insertion delays below are from the third run, measured by our clock report on its routed database as the latest rising arrival at each register clock pin at SS, with the SDC's derates. They will be replaced by the release run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+     - Insertion at SS (third run)
+     - Mean at SS (third run)
+     - Latency to model at the ports
+   * - ``core_clk``
+     - 1,111 ps
+     - 4,610
+     - 259.5 to 323.9 ps
+     - 286.1 ps
+     - 286 ps
+   * - ``core_clk``, ``smp_*`` input registers
+     -
+     - 104
+     - 295.1 to 305.0 ps
+     - 300.7 ps
+     -
+   * - ``core_clk``, ``rec_*`` output registers
+     -
+     - 54
+     - 279.7 to 284.8 ps
+     - 281.7 ps
+     -
+   * - ``apb_pclk``
+     - 5,000 ps
+     - 99
+     - 87.6 to 97.9 ps
+     - 92.0 ps
+     - 92 ps
+
+The port budgets are counted from the mean arrival at the block's registers, so the chip models each port as clocked that long after the edge at the block's clock pin. The registers next to the west ports are clocked 14.6 ps after the mean on average, and those next to the east ports 4.4 ps before it.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_presetn`` are active low and may change asynchronously. Each passes its own two-flop synchronizer, which carries both edges, so the registers of its domain are reset from the third edge of their clock after the fall until the second edge after the rise. A pulse must last at least 4 cycles of its clock. Either reset may be applied alone, in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset applied alone
+     - Its own domain
+     - The other domain
+   * - ``core_rst_n``
+     - Every core register returns to its reset value. The defect map is empty, the capture is neither armed nor frozen and ``HOLD`` is 0, the profile is not valid and its stage is empty, ``rec_valid`` is low and samples are ignored. The contents of the SRAMs are kept. After the rise, a sector begins only once ``smp_gate`` has been seen low.
+     - APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core. The APB side sees the end of the reset within 3 ``apb_pclk`` cycles, and later accesses complete normally.
+   * - ``apb_presetn``
+     - The APB side returns to idle, and ``apb_pready`` and ``apb_irq`` are low.
+     - The core finishes any access that it has already seen, drops its acknowledge and carries on with the sector. A write cut short this way has either taken effect or not. After the rise, the first access may wait until the core has dropped its acknowledge.
+
+The tester holds both resets inactive while the chains shift.
 
 Port timing
 -----------
@@ -37,15 +163,131 @@ The budgets are counted from the mean clock arrival at the block's registers, as
 
 Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 4 fF load.
 
-Physical
+Supplies
 --------
 
-- The outline is a portrait rectangle with height 1.6 times its width, the long side running north to south. The ``smp_*`` pins and ``core_clk`` are on the west edge, ``rec_*`` on the east edge, and ``apb_*`` and ``scan_*`` on the south edge, all on M4 and M5.
-- Signals use M1 to M7 inside the block. M8 and M9 carry the block's supply mesh, and the VDD and VSS pins are the M9 straps.
-- Every fourth M6 and M7 track, counted from the die origin, is left free of block shapes, so the chip can route its own feedthroughs across the block on those tracks. The chip must place the block so that its origin falls on the chip's track grid, or the reserved tracks will not line up.
-- The block's own static IR drop is judged against the full 3% per rail. At the chip level the drop of the chip grid adds to the block's, so the limit is shared between the levels, and the chip must leave the block the share that its sign-off used.
+The block has one supply domain. VDD and VSS are its M9 straps, which run north to south over the whole core and are the block's only supply pins. The chip grid must connect to every strap.
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width and pitch
+     - Strap centres (um)
+     - Voltage
+   * - ``VDD``
+     - M9
+     - 14
+     - 1.600 um, 10.240 um
+     - x 8.760 to 141.880
+     - 0.7 V nominal, 0.63 V at SS
+   * - ``VSS``
+     - M9
+     - 15
+     - 1.600 um, 10.240 um
+     - x 3.640 to 147.000
+     - 0 V
+
+Each strap spans y 1.071 to 241.929 um. The block's own static IR drop is 2.26% of VDD (15.8 mV) per rail in the third run, with every SRAM drawing 4 mW. That power is an estimate (see "Memories"), so the drop is an estimate too. Sign-off judged it against the full 3% (21 mV). At the chip level the drop of the chip grid adds to the block's, so the 3% is shared between the levels. The block's share is 2.26%, and if the chip keeps 3% for both together, its own grid may drop at most 0.74% (5.2 mV) up to the M9 straps.
+
+Reserved tracks
+---------------
+
+Every fourth M6 and M7 track, counted from the die origin, is left free of block shapes, so the chip can route its own feedthroughs across the block on those tracks. The block takes these tracks off its routing grid and covers each with an obstruction one wire wide (0.032 um) along the whole die. No wire, via or strap of the block comes within a wire width and its spacing of a reserved track. The M6 and M7 supply stacks are placed between them. The rule report found no block shape on any of the 1,545 reserved tracks in the third run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Track pitch
+     - Block tracks (um from the die origin)
+     - Reserved track centres (um)
+     - Reserved tracks
+   * - M6
+     - horizontal
+     - 0.064 um
+     - y 0.016 + 0.064 n
+     - y 0.208 + 0.256 k (n = 3, 7, 11 and so on)
+     - 949
+   * - M7
+     - vertical
+     - 0.064 um
+     - x 0.016 + 0.064 n
+     - x 0.208 + 0.256 k (n = 3, 7, 11 and so on)
+     - 596
+
+The reserved tracks line up with the chip's only when the two track grids coincide. The chip must therefore place the block in R0, with its origin a whole multiple of 0.256 um (four track pitches) in x and in y from the chip's M6 and M7 track origin, and count its feedthrough tracks from that origin in the same way. A mirrored or rotated block does not work, because the die is not a whole number of track pitches (2,384.44 in x and 3,796.88 in y), so its reserved tracks would fall between the chip's tracks.
+
+Note that the abstract of the third run covers M6, M7 and M8 each with one obstruction over the whole die, because it is written with the occupied layers bloated. A chip router that reads it sees no free reserved track, so the abstract must leave the reserved tracks open before the chip routes feedthroughs over the block.
+
+Scan
 ----
 
-Scan is full, with 9 chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``core_clk`` and ``scan_in[8]`` to ``scan_out[8]`` on ``apb_pclk``. The chains invert at every flop, because the scan flops have only an inverted output, so a pattern comes out inverted when a chain has an odd length. The chain lengths are written by the stitching stage into ``build/flow/scan_chains.txt``.
+Scan is full, with nine chains. Every scan flop is an SDFHx1, and every flop of the design is on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops (third run)
+     - scan_in to scan_out
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - 575 each
+     - inverted
+   * - 8
+     - ``apb_pclk``
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - 99
+     - inverted
+
+The SDFHx1 has only an inverted output (QN), and the stitching stage links each flop's QN to the next flop's scan input. A bit is therefore inverted at every flop that it leaves. The flop at position n from ``scan_in`` holds the ``scan_in`` bit inverted n - 1 times, and ``scan_out`` gives the last flop's bit inverted once more. Every chain has an odd length, so a bit shifted through a whole chain comes out inverted.
+
+The stitching stage writes each chain, from ``scan_in`` to ``scan_out`` with its flops by instance name, into ``scan_chains.txt`` in the build folder (``build/flow/scan_chains.txt``). Chain lengths and order change with every run, so pattern generation must read that file from the release run.
+
+Memories
+--------
+
+The block contains ten SRAMs, placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Place
+   * - ``u_profile0..2``
+     - fakeram_256x64
+     - 256 x 64
+     - stacked on the west edge, north half
+   * - ``u_stats0..2``
+     - fakeram_256x128
+     - 256 x 128
+     - north edge, west of the defect map
+   * - ``u_defect_map``
+     - fakeram7_2048x39
+     - 2,048 x 39
+     - north-east corner
+   * - ``u_delay_line``
+     - fakeregfile_64x64
+     - 64 x 64
+     - west edge, below the profile stack
+   * - ``u_capture0..1``
+     - fakeram_256x64
+     - 256 x 64
+     - south edge, east half
+
+The SRAM views limit what the block's figures mean:
+
+- The Liberty views are typical only. The block is timed with them at every corner, with a 10% cell derate instead of 5%, so a clock-to-output of 218 ps counts as 240 ps. Slack on paths into and out of the SRAMs at SS and FF rests on that derate.
+- The SRAM power does not come from the views. Sign-off counts every SRAM at 4 mW, an estimate. In the third run the block drew 76.3 mW on the workload at TT, of which 65.5 mW is the SRAM estimate, and the IR drop above uses the same 4 mW.
+- The statistics memories hold no defined contents after power-up, and both resets keep every SRAM's contents.
+
+Timing, power and IR drop must be checked again at the chip level once the SRAMs have views at every corner with their own power.
