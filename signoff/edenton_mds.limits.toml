@@ -77,3 +77,10 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"    # sample to decision
 max = 33
+
+# OUTLINE
+# Fixed at RTL freeze: 152.604 x 243.000 um die, 1.6:1 portrait, 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 37082.0
+max = 37084.0
