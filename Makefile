@@ -177,6 +177,8 @@ check-cases:
 	$(ODB_SCRIPT) tests/cases/checks/make_databases.py build/checks/databases
 	! $(ODB_SCRIPT) scripts/vt_mix.py tests/cases/checks/vt_mix_slvt.v
 	! scripts/xcheck tests/cases/checks/xcheck_unreset.v
+	scripts/check_lef.py tests/cases/checks/lef_open.lef
+	! scripts/check_lef.py tests/cases/checks/lef_covered.lef
 	$(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/clean.odb
 	for case in bad_tracks bad_trunk bad_padding; do \
 	  ! $(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/$$case.odb || exit 1; done
@@ -200,3 +202,42 @@ signoff:
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# HAND-OFF
+# One folder for the chip team, built from the final database, its views and the last sign-off run.
+HANDOFF := build/handoff
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_MODES := func shift
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC)/$(mode)_$(corner).sdc))
+HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(mode)_slow_check.slack.rpt)
+HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/edenton_mds_$(corner).spef)
+IDLE_RESULT := build/checks/idle_power/result.txt
+.PHONY: handoff
+
+# The stand-alone SDC of each mode and corner, and the slack it gives beside the project's.
+$(HANDOFF_SDC)/func_%.sdc: $(VIEWS)/edenton_mds_%.spef flow/standalone_sdc.tcl constraints/func.sdc
+	FLOW_CORNER=$* FLOW_MODE=func FLOW_SDC_ROLE=write $(OPENROAD) -log $(LOGS)/standalone_func_$*.log flow/standalone_sdc.tcl > /dev/null
+	@$(call no_missing_objects,$(LOGS)/standalone_func_$*.log)
+
+$(HANDOFF_SDC)/shift_%.sdc: $(VIEWS)/edenton_mds_%.spef flow/standalone_sdc.tcl constraints/shift.sdc
+	FLOW_CORNER=$* FLOW_MODE=shift FLOW_SDC_ROLE=write $(OPENROAD) -log $(LOGS)/standalone_shift_$*.log flow/standalone_sdc.tcl > /dev/null
+	@$(call no_missing_objects,$(LOGS)/standalone_shift_$*.log)
+
+# The stand-alone SDC must give the project SDC's slack, endpoint by endpoint.
+$(HANDOFF_SDC)/%_slow_check.slack.rpt: $(HANDOFF_SDC)/%_slow.sdc
+	FLOW_CORNER=slow FLOW_MODE=$* FLOW_SDC_ROLE=check $(OPENROAD) -log $(LOGS)/standalone_$*_check.log flow/standalone_sdc.tcl > /dev/null
+	@$(call no_missing_objects,$(LOGS)/standalone_$*_check.log)
+	cmp $(HANDOFF_SDC)/$*_slow_write.slack.rpt $@ || (echo "$*: the stand-alone SDC gives other slack than constraints/$*.sdc"; false)
+
+# The full rule report. A failing rule still writes it, with its verdict at the end.
+RULE_REPORT := build/checks/rule_report.txt
+$(RULE_REPORT): $(BUILD)/final.odb scripts/rule_report.py $(wildcard $(IDLE_RESULT))
+	@mkdir -p build/checks
+	rm -f $@
+	$(ODB_SCRIPT) scripts/rule_report.py --out $@ $(BUILD)/final.odb > $(LOGS)/rule_report.log 2>&1 \
+	  || test -s $@ || (tail $(LOGS)/rule_report.log; false)
+	@grep "^Verdict" $@
+
+handoff: final gds views $(HANDOFF_SPEF) $(HANDOFF_SDC_FILES) $(HANDOFF_SDC_CHECKS) $(RULE_REPORT)
+	scripts/check_lef.py $(VIEWS)/edenton_mds.lef
+	python3 scripts/handoff.py --flow $(BUILD) --signoff build/signoff/$(TOP) --rules $(RULE_REPORT) --out $(HANDOFF)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Edenton-MDS is delivered as one hardened block, ``edenton_mds``, with its GDS, LEF abstract, Liberty views at the slow and fast corners, netlist, parasitics and the two SDC files. These notes give what the chip level must provide and what it can rely on. The interface note gives the function at the ports.
+Edenton-MDS is delivered as one hardened block, ``edenton_mds``, with its GDS, LEF abstract, Liberty views at the slow and fast corners, netlist, parasitics and the SDC of each mode. ``make handoff`` collects them from the final database into one folder, which is described below. These notes give what the chip level must provide and what it can rely on. The interface note gives the function at the ports.
 
 Clocks and resets
 -----------------
@@ -37,6 +37,46 @@ The budgets are counted from the mean clock arrival at the block's registers, as
 
 Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 4 fF load.
 
+How the budgets count from the mean clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project SDC takes the reference of every port delay from the sign-off tool's SDC helper, ``at_mean_arrival``, once the clock tree is built. The helper works as follows:
+
+- It takes the clock pin of every register on the clock. Clock gates and the SRAMs are left out.
+- The latency of each pin is taken midway between its earliest and latest arrival, so the early and late derates average out, and the mean over all pins is the clock's mean arrival at that corner.
+- The register whose rising-edge latency lies nearest that mean becomes the reference, and each delay is set with ``-clock`` and ``-reference_pin`` on its clock pin. A budget then counts from the clock edge at that register, at whatever corner is timed.
+- Before the tree is built the helper gives only ``-clock``, with an ideal clock.
+
+An input budget of 500 ps therefore means that the data must be stable at the pin at most 500 ps after the clock edge reaches the block's average register. An output budget of 560 ps leaves the chip 560 ps from the pin to its own register, counted against the next edge at the same reference.
+
+The views sessions read the SDC before the parasitics, so the reference is chosen on cell delays alone. The chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge, so the choice differs again. The hand-off SDC files are written per mode and corner with the chosen register named, and need nothing from the sign-off installation. On the final database of the third routed run the helper chose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - ``core_clk`` reference
+     - ``apb_pclk`` reference
+     - Mean arrival, ``core_clk`` / ``apb_pclk``
+   * - ``func``, SS
+     - ``u_datapath.u_branch_metric.err0[25]/CLK``
+     - ``u_apb.prdata[0]/CLK``
+     - 267.3 / 85.5 ps
+   * - ``func``, FF
+     - ``u_datapath.u_acs.metric[107]/CLK``
+     - ``u_apb.prdata[0]/CLK``
+     - 158.0 / 50.9 ps
+   * - ``shift``, SS
+     - ``u_input.dropped_count[11]/CLK``
+     - ``u_apb.prdata[0]/CLK``
+     - 283.1 / 85.5 ps
+   * - ``shift``, FF
+     - ``u_input.dropped_count[11]/CLK``
+     - ``u_apb.prdata[0]/CLK``
+     - 167.8 / 50.9 ps
+
+The mean arrivals are with the extracted wires. At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks.
+
 Physical
 --------
 
@@ -49,3 +89,32 @@ Test
 ----
 
 Scan is full, with 9 chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``core_clk`` and ``scan_in[8]`` to ``scan_out[8]`` on ``apb_pclk``. The chains invert at every flop, because the scan flops have only an inverted output, so a pattern comes out inverted when a chain has an odd length. The chain lengths are written by the stitching stage into ``build/flow/scan_chains.txt``.
+
+Hand-off folder
+---------------
+
+``make handoff`` builds ``build/handoff/`` from ``build/flow/final.odb`` after the final database, the GDS and the views, and after ``signoff run`` on the same database. It stops if the sign-off report names another database. ``README.txt`` in the folder gives the database's hash and the hash of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Contents
+   * - ``edenton_mds.gds``, ``edenton_mds.lef``
+     - layout and abstract, the abstract open on every reserved M6 and M7 track
+   * - ``edenton_mds.v``, ``edenton_mds_power.v``
+     - netlist, and netlist with supply connections
+   * - ``liberty/``
+     - timing models at SS and FF, marked as estimates through the SRAMs
+   * - ``spef/``
+     - parasitics for each corner
+   * - ``sdc/``
+     - stand-alone SDC for each mode and corner
+   * - ``timing/``
+     - summary, setup and hold paths, skew and electrical checks for each mode and corner
+   * - ``ir/``
+     - static IR drop of each rail, an estimate at 4 mW per SRAM
+   * - ``rule_report.txt``
+     - reserved tracks, clock trunk, padding and idle power, each with the database it was measured on
+
+The abstract obstructs M1 to M9 over the whole block except the reserved M6 and M7 tracks, each left open by its half width and spacing (0.048 um either side of the centre). ``scripts/check_lef.py`` fails on an abstract whose obstruction covers one.

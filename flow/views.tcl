@@ -80,3 +80,78 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $views/edenton_mds.v
 write_verilog -include_pwr_gnd $views/edenton_mds_power.v
 write_abstract_lef -bloat_occupied_layers $views/edenton_mds.lef
+
+# RESERVED TRACKS IN THE ABSTRACT
+# The abstract obstructs M6 and M7 over the whole block, which would close the chip's feedthrough
+# tracks. Each M6 and M7 obstruction is cut open on every fourth track, counted from the die origin,
+# by the track's half width and spacing, the same keep-out that the block's own shapes leave.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set reserved {}
+foreach layer_name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set pitch [$layer getPitch]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+    set origin [$die xMin]
+  } else {
+    set tracks [$grid getGridY]
+    set origin [$die yMin]
+  }
+  set first [expr {([tcl::mathfunc::min {*}$tracks] - $origin) % $pitch + $origin}]
+  set keep_out [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  dict set reserved $layer_name [list [expr {[$layer getDirection] eq "VERTICAL"}] $first $pitch $keep_out]
+}
+
+proc lef_rect {rect dbu} {
+  format "     RECT  %s ;" [lmap value $rect { format %.3f [expr {double($value) / $dbu}] }]
+}
+
+set handle [open $views/edenton_mds.lef]
+set lines [split [read $handle] "\n"]
+close $handle
+set edited {}
+set in_obstruction 0
+set layer_name ""
+set openings 0
+foreach line $lines {
+  set words [regexp -inline -all {\S+} $line]
+  switch -- [lindex $words 0] {
+    OBS { set in_obstruction 1 }
+    END { set in_obstruction 0 }
+    LAYER { set layer_name [lindex $words 1] }
+  }
+  if {!$in_obstruction || [lindex $words 0] ne "RECT" || ![dict exists $reserved $layer_name]} {
+    lappend edited $line
+    continue
+  }
+  lassign [dict get $reserved $layer_name] vertical first pitch keep_out
+  set rect [lmap value [lrange $words 1 4] { expr {round($value * $dbu)} }]
+  lassign [expr {$vertical ? {0 2} : {1 3}}] low_index high_index
+  set start [lindex $rect $low_index]
+  set high [lindex $rect $high_index]
+  set group [expr {max(0, ($start - $keep_out - $first - 3 * $pitch) / (4 * $pitch))}]
+  while {[set centre [expr {$first + (4 * $group + 3) * $pitch}]] - $keep_out < $high} {
+    if {$centre + $keep_out > $start} {
+      if {$centre - $keep_out > $start} {
+        set piece $rect
+        lset piece $low_index $start
+        lset piece $high_index [expr {$centre - $keep_out}]
+        lappend edited [lef_rect $piece $dbu]
+      }
+      set start [expr {$centre + $keep_out}]
+      incr openings
+    }
+    incr group
+  }
+  if {$start < $high} {
+    lset rect $low_index $start
+    lappend edited [lef_rect $rect $dbu]
+  }
+}
+set handle [open $views/edenton_mds.lef w]
+puts -nonewline $handle [join $edited "\n"]
+close $handle
+puts "views: the abstract leaves $openings reserved M6 and M7 track openings"

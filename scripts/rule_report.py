@@ -1,4 +1,6 @@
+import argparse
 import bisect
+import hashlib
 import os
 import re
 import sys
@@ -13,9 +15,11 @@ STACK_HALO_UM = 1.0
 CLOCK_PORT = "core_clk"
 IDLE_RESULT = "build/checks/idle_power/result.txt"
 
-if len(sys.argv) != 2:
-    sys.exit("usage: openroad -python scripts/rule_report.py DATABASE.odb")
-source = sys.argv[1]
+parser = argparse.ArgumentParser(usage="openroad -python scripts/rule_report.py [--out REPORT] DATABASE.odb")
+parser.add_argument("database")
+parser.add_argument("--out", help="also write the full report, with every shape and cell it finds, to this file")
+arguments = parser.parse_args()
+source = arguments.database
 if not os.path.isfile(source):
     sys.exit(f"rule_report: FAIL, {source} not found")
 
@@ -28,6 +32,24 @@ dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 failures = []
 print(f"rule_report: {source}")
+
+
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def named(path):
+    """A database or file by its path, the file it resolves to and its content hash."""
+    target = f" (link to {os.readlink(path)})" if os.path.islink(path) else ""
+    return f"{path}{target}, sha256 {sha256_of(path)}"
+
+
+measured_on = named(source)
+track_rows = []
 
 
 def rect_of(box):
@@ -91,6 +113,8 @@ for layer_name in RESERVED_LAYERS:
     if off_grid:
         sys.exit(f"rule_report: FAIL, {len(off_grid)} {layer_name} tracks are off the {pitch} pitch")
     on_reserved = sum(1 for track in tracks if (track - first) // pitch % RESERVED_EVERY == RESERVED_EVERY - 1)
+    die_high = die.xMax() if vertical else die.yMax()
+    reserved_count = len(range(first + (RESERVED_EVERY - 1) * pitch, die_high, RESERVED_EVERY * pitch))
     keep_out = layer.getWidth() // 2 + layer.getSpacing()
     reserved[layer_name] = (vertical, first, pitch, keep_out, layer.getWidth() // 2)
     axis = "x" if vertical else "y"
@@ -98,6 +122,9 @@ for layer_name in RESERVED_LAYERS:
           f"the pitch from the technology LEF and the first track above the die origin from the track grid; "
           f"track n + 1 is reserved where n mod {RESERVED_EVERY} = {RESERVED_EVERY - 1}, with a keep-out of "
           f"{keep_out / dbu:.3f} um either side of its centre; {on_reserved} grid tracks lie on reserved positions")
+    track_rows.append(f"{layer_name:<6} {'vertical' if vertical else 'horizontal':<10} {reserved_count:>6} "
+                  f"{pitch / dbu:>9.3f} {RESERVED_EVERY * pitch / dbu:>9.3f} "
+                  f"{(first + (RESERVED_EVERY - 1) * pitch - origin) / dbu:>10.3f} {keep_out / dbu:>8.3f}")
 
 
 def reserved_hit(layer_name, rect):
@@ -121,6 +148,7 @@ def is_reservation(layer_name, rect):
             and high - low <= 2 * half_width)
 
 
+shapes_on_tracks = []
 hits = {kind: 0 for kind in ("signal wires and vias", "special wires and vias", "block pins",
                              "cell pins and obstructions", "other obstructions")}
 examples = []
@@ -132,9 +160,11 @@ def count_hit(kind, layer, rect, owner):
     centre = reserved_hit(layer.getName(), rect)
     if centre is not None:
         hits[kind] += 1
+        line = (f"{kind}: {owner} on {layer.getName()} ({rect[0] / dbu:.3f}, {rect[1] / dbu:.3f}) "
+                f"to ({rect[2] / dbu:.3f}, {rect[3] / dbu:.3f}), track at {centre / dbu:.3f}")
+        shapes_on_tracks.append(line)
         if len(examples) < 10:
-            examples.append(f"{kind}: {owner} on {layer.getName()} ({rect[0] / dbu:.3f}, {rect[1] / dbu:.3f}) "
-                            f"to ({rect[2] / dbu:.3f}, {rect[3] / dbu:.3f}), track at {centre / dbu:.3f}")
+            examples.append(line)
 
 
 routed_nets = 0
@@ -227,6 +257,9 @@ def level(layer):
 trunk_level = level(technology.findLayer(TRUNK_LAYERS[0]))
 halo = int(STACK_HALO_UM * dbu)
 trunk_length = {}
+net_lengths = {}
+off_layer_list = []
+window_length = 0
 off_layer_shapes = 0
 off_layer_length = 0
 unrouted = []
@@ -238,8 +271,12 @@ for net in trunks:
     pins = [rect_of(iterm.getBBox()) for iterm in net.getITerms()]
     for bterm in net.getBTerms():
         pins.extend(rect_of(box) for bpin in bterm.getBPins() for box in bpin.getBoxes())
+    lengths_here = net_lengths.setdefault(net.getName(), {"off": [0, 0]})
     for layer, rect, is_via in wire_shapes(net):
         name = layer.getName()
+        length = max(rect[2] - rect[0], rect[3] - rect[1])
+        if not is_via and layer.getType() == "ROUTING":
+            lengths_here[name] = lengths_here.get(name, 0) + length
         if name in TRUNK_LAYERS or name == TRUNK_CUT:
             if not is_via:
                 trunk_length[name] = trunk_length.get(name, 0) + max(rect[2] - rect[0], rect[3] - rect[1])
@@ -247,10 +284,16 @@ for net in trunks:
         if level(layer) <= trunk_level and any(
                 rect[0] >= pin[0] - halo and rect[1] >= pin[1] - halo and
                 rect[2] <= pin[2] + halo and rect[3] <= pin[3] + halo for pin in pins):
+            if not is_via and layer.getType() == "ROUTING":
+                window_length += length
             continue
         off_layer_shapes += 1
+        lengths_here["off"][0] += 1
+        off_layer_list.append(f"{net.getName()} {'via' if is_via else 'wire'} on {name} ({rect[0] / dbu:.3f}, "
+                              f"{rect[1] / dbu:.3f}) to ({rect[2] / dbu:.3f}, {rect[3] / dbu:.3f})")
         if not is_via:
-            off_layer_length += max(rect[2] - rect[0], rect[3] - rect[1])
+            off_layer_length += length
+            lengths_here["off"][1] += length
         if net.getName() not in offenders:
             offenders.append(net.getName())
 
@@ -258,6 +301,8 @@ lengths = ", ".join(f"{length / dbu:.1f} um on {name}" for name, length in sorte
 print(f"rule_report: core clock trunk, {len(trunks)} nets with {lengths or 'no wire'} on the trunk layers")
 print(f"rule_report: core clock trunk, shapes off M6 and M7 farther than {STACK_HALO_UM} um from a pin: "
       f"{off_layer_shapes} (limit 0), {off_layer_length / dbu:.2f} um of wire")
+print(f"rule_report: core clock trunk, wire on M1 to M5 inside the {STACK_HALO_UM} um pin windows: "
+      f"{window_length / dbu:.2f} um")
 for name in offenders[:10]:
     print(f"rule_report:   off-layer trunk net {name}")
 if offenders:
@@ -303,14 +348,16 @@ for intervals in occupied.values():
 
 short_sides = 0
 short_examples = []
+short_list = []
 for inst in padded:
     box = inst.getBBox()
     y = box.yMin()
     row = next((row for row in rows_at.get(y, []) if row.getBBox().xMin() <= box.xMin() < row.getBBox().xMax()), None)
     if row is None:
         short_sides += 2
+        short_list.append(f"{inst.getName()} lies in no row")
         if len(short_examples) < 10:
-            short_examples.append(f"{inst.getName()} lies in no row")
+            short_examples.append(short_list[-1])
         continue
     site = row.getSite().getWidth()
     intervals = occupied[y]
@@ -326,8 +373,9 @@ for inst in padded:
     for side, gap in (("left", box.xMin() - left), ("right", right - box.xMax())):
         if gap < site:
             short_sides += 1
+            short_list.append(f"{inst.getName()} ({inst.getMaster().getName()}) {side} gap {gap / dbu:.3f} um")
             if len(short_examples) < 10:
-                short_examples.append(f"{inst.getName()} ({inst.getMaster().getName()}) {side} gap {gap / dbu:.3f} um")
+                short_examples.append(short_list[-1])
 
 print(f"rule_report: padding, {len(padded)} placed cells with five or more signal pins, "
       f"{short_sides} sides with less than one free site (limit 0)")
@@ -340,11 +388,108 @@ if unplaced or not padded:
     failures.append("padding not judged")
 
 # IDLE POWER
+# scripts/idle_power writes its result and takes its windows from the workload's marks on the RTL.
+idle_lines = []
+idle_basis = None
+idle_hash = None
 if os.path.isfile(IDLE_RESULT):
     for line in open(IDLE_RESULT):
         print(f"rule_report: {line.rstrip()}")
+        idle_lines.append(line.rstrip())
+        basis = re.match(r"rests on activity of (\S+) ", line)
+        if basis:
+            idle_basis = basis.group(1)
+        recorded = re.match(r"design (\S+) sha256 (\S+)", line)
+        if recorded:
+            idle_hash = recorded.group(2)
 else:
     print(f"rule_report: idle-to-full-load ratio not measured yet ({IDLE_RESULT} missing)")
+marks = {}
+marks_log = os.path.join(os.path.dirname(IDLE_RESULT), "rtl_run.log")
+if os.path.isfile(marks_log):
+    for line in open(marks_log):
+        mark = re.match(r"FIGURE (idle|load)_(start|end)_ns (\d+)$", line.strip())
+        if mark:
+            marks.setdefault(f"{mark.group(1)}_{mark.group(2)}", int(mark.group(3)))
 
-print(f"rule_report: {'FAIL, ' + ', '.join(failures) if failures else 'PASS'}")
+verdict = "FAIL, " + ", ".join(failures) if failures else "PASS"
+print(f"rule_report: {verdict}")
+
+# REPORT FILE
+if arguments.out:
+    text = [f"Rule report of {source}", "",
+            f"Written by scripts/rule_report.py. Sections 1 to 3 are measured on {measured_on}.", ""]
+
+    text += ["1. Reserved M6 and M7 tracks", "",
+             f"Measured on {measured_on}.",
+             f"Tracks are counted from the die origin at ({die.xMin() / dbu:.3f}, {die.yMin() / dbu:.3f}) um, the first "
+             f"track above it being number one, and every fourth is reserved. The offset is that of the "
+             "first reserved track, and a block shape counts when it comes within the keep-out of its centre.", "",
+             "layer  direction  tracks  pitch um  period um  offset um  keep-out um"]
+    text += track_rows
+    text += ["", f"Flow blockages on reserved tracks: {reservations}"]
+    text += [f"Block shapes on reserved tracks, {kind}: {count}" for kind, count in hits.items()]
+    text += [f"  {line}" for line in shapes_on_tracks]
+    if routed_nets == 0:
+        text.append("No signal net is routed, so wires are not judged.")
+    text.append("")
+
+    layer_names = [f"M{index}" for index in range(1, 8)]
+    text += ["2. Core clock trunk", "",
+             f"Measured on {measured_on}.",
+             f"{len(trunks)} trunk nets. Lengths are in um per layer. Off-layer shapes lie off "
+             f"{' and '.join(TRUNK_LAYERS)} and farther than {STACK_HALO_UM} um from every pin of the net.", "",
+             f"{'net':<48}" + "".join(f"{name:>9}" for name in layer_names) + f"{'off shapes':>11}{'off um':>9}"]
+    for net in trunks:
+        lengths_here = net_lengths.get(net.getName())
+        if lengths_here is None:
+            text.append(f"{net.getName():<48} not routed")
+            continue
+        text.append(f"{net.getName():<48}" + "".join(f"{lengths_here.get(name, 0) / dbu:>9.2f}" for name in layer_names)
+                    + f"{lengths_here['off'][0]:>11}{lengths_here['off'][1] / dbu:>9.2f}")
+    text += ["", f"Wire on the trunk layers: {lengths or 'none'}",
+             f"Shapes off {' and '.join(TRUNK_LAYERS)} beyond the pin windows: {off_layer_shapes} (limit 0), "
+             f"{off_layer_length / dbu:.2f} um of wire",
+             f"Wire on M1 to M5 inside the {STACK_HALO_UM} um pin windows: {window_length / dbu:.2f} um", ""]
+    text += [f"  {line}" for line in off_layer_list]
+    text.append("")
+
+    masters = {}
+    for inst in padded:
+        masters[inst.getMaster().getName()] = masters.get(inst.getMaster().getName(), 0) + 1
+    text += ["3. Padding of cells with five or more signal pins", "",
+             f"Measured on {measured_on}.",
+             f"{len(padded)} placed cells, {short_sides} sides with less than one free site (limit 0), "
+             f"{unplaced} cells not placed.", "", f"{'master':<28}{'cells':>7}"]
+    text += [f"{name:<28}{count:>7}" for name, count in sorted(masters.items())]
+    text += ["", "Sides with less than one free site:" if short_list else "Sides with less than one free site: none"]
+    text += [f"  {line}" for line in short_list]
+    text.append("")
+
+    text += ["4. Idle-to-full-load standard-cell power", ""]
+    if idle_lines:
+        text += idle_lines + [""]
+        if marks:
+            text.append(f"Workload windows: idle {marks.get('idle_start')} to {marks.get('idle_end')} ns, load "
+                        f"{marks.get('load_start')} to {marks.get('load_end')} ns (marks of the workload on the RTL, "
+                        f"from {marks_log})")
+        if idle_basis and os.path.isfile(idle_basis):
+            now = named(idle_basis)
+            if idle_hash is None:
+                text.append(f"Measured on {idle_basis}. {IDLE_RESULT} records no hash of it, and the file at that "
+                            f"path is now {now}.")
+            else:
+                agrees = "the same" if now.endswith(idle_hash) else "NOT the same as"
+                text.append(f"Measured on {idle_basis}, sha256 {idle_hash}, {agrees} the file at that path now "
+                            f"({now}).")
+        else:
+            text.append(f"Measured on {idle_basis}, which is no longer there.")
+    else:
+        text.append(f"Not measured ({IDLE_RESULT} missing).")
+    text += ["", f"Verdict: {verdict}"]
+
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print(f"rule_report: wrote {arguments.out}")
+
 sys.exit(1 if failures else 0)
