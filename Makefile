@@ -153,7 +153,8 @@ ci:
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final database unless told otherwise.
 CHECKS_DB ?= $(BUILD)/final.odb
-.PHONY: checks check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan check-cases check-idle-case signoff
+.PHONY: checks check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan check-cases check-idle-case \
+  check-handoff-case signoff
 checks: check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan
 check-vt: $(CHECKS_DB)
 	$(ODB_SCRIPT) scripts/vt_mix.py $(CHECKS_DB)
@@ -192,6 +193,19 @@ check-idle-case: $(BUILD)/synth.v
 	@mkdir -p build/checks
 	sed -f tests/cases/checks/idle_ungated.sed $(BUILD)/synth.v > build/checks/synth_ungated.v
 	! scripts/idle_power build/checks/synth_ungated.v build/checks/idle_power_ungated
+
+# About a minute, on a built hand-off folder: the plain OpenSTA check must fail when the port
+# delays of the stand-alone SDC count from the ideal clock instead of the reference register.
+HANDOFF_CASE := build/checks/handoff_case
+check-handoff-case:
+	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)/sdc
+	for item in edenton_mds.v liberty spef; do ln -s $(abspath $(HANDOFF))/$$item $(HANDOFF_CASE)/$$item; done
+	sed -f tests/cases/checks/handoff_ideal_reference.sed $(HANDOFF)/sdc/func_slow.sdc > $(HANDOFF_CASE)/sdc/func_slow.sdc
+	! grep -q reference_pin $(HANDOFF_CASE)/sdc/func_slow.sdc
+	HANDOFF_DIR=$(HANDOFF_CASE) HANDOFF_MODE=func HANDOFF_EXPECT=$(HANDOFF_SDC)/func_slow_write.slack.rpt \
+	  sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(HANDOFF_CASE)/sta.log 2>&1
+	grep "^handoff_sta:" $(HANDOFF_CASE)/sta.log
+	grep -q "^handoff_sta: FAIL" $(HANDOFF_CASE)/sta.log
 
 # SIGN-OFF
 # Everything from the checkout to GDS and views, the sign-off command, then our own checks.
@@ -238,6 +252,14 @@ $(RULE_REPORT): $(BUILD)/final.odb scripts/rule_report.py $(wildcard $(IDLE_RESU
 	  || test -s $@ || (tail $(LOGS)/rule_report.log; false)
 	@grep "^Verdict" $@
 
+# The folder is timed once more in plain OpenSTA, from its own files and the kit's Liberty only.
 handoff: final gds views $(HANDOFF_SPEF) $(HANDOFF_SDC_FILES) $(HANDOFF_SDC_CHECKS) $(RULE_REPORT)
 	scripts/check_lef.py $(VIEWS)/edenton_mds.lef
 	python3 scripts/handoff.py --flow $(BUILD) --signoff build/signoff/$(TOP) --rules $(RULE_REPORT) --out $(HANDOFF)
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_EXPECT=$(HANDOFF_SDC)/$${mode}_slow_write.slack.rpt \
+	    sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(LOGS)/handoff_sta_$$mode.log 2>&1; \
+	  grep "^handoff_sta:" $(LOGS)/handoff_sta_$$mode.log; \
+	  grep -q "^handoff_sta: PASS" $(LOGS)/handoff_sta_$$mode.log || exit 1; \
+	done
+	@ls -R $(HANDOFF)

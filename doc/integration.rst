@@ -75,7 +75,7 @@ The views sessions read the SDC before the parasitics, so the reference is chose
      - ``u_apb.prdata[0]/CLK``
      - 167.8 / 50.9 ps
 
-The mean arrivals are with the extracted wires. At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks.
+The mean arrivals are with the extracted wires. At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks. It then times the folder once more in plain OpenSTA, from its netlist, parasitics and SDC with the kit's Liberty at SS, and the worst and total slack of each mode must again be the project's (+5.780 ps setup and +9.151 ps hold in ``func`` on the third routed run).
 
 Physical
 --------
