@@ -49,7 +49,7 @@ The project SDC takes the reference of every port delay from the sign-off tool's
 
 An input budget of 500 ps therefore means that the data must be stable at the pin at most 500 ps after the clock edge reaches the block's average register. An output budget of 560 ps leaves the chip 560 ps from the pin to its own register, counted against the next edge at the same reference.
 
-The views sessions read the SDC before the parasitics, so the reference is chosen on cell delays alone. The chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge, so the choice differs again. The hand-off SDC files are written per mode and corner with the chosen register named, and need nothing from the sign-off installation. On the final database of the third routed run the helper chose:
+Sign-off reads the SDC after the extracted parasitics, so the reference is chosen on extracted wires. The stand-alone SDC is written in the same order, one file for each mode and corner, because the chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge. Each file names its registers and needs nothing from the sign-off installation. On the final database of the third routed run the helper chose:
 
 .. list-table::
    :header-rows: 1
@@ -59,23 +59,25 @@ The views sessions read the SDC before the parasitics, so the reference is chose
      - ``apb_pclk`` reference
      - Mean arrival, ``core_clk`` / ``apb_pclk``
    * - ``func``, SS
-     - ``u_datapath.u_branch_metric.err0[25]/CLK``
-     - ``u_apb.prdata[0]/CLK``
+     - ``u_datapath.u_branch_metric.energy0[35]/CLK``
+     - ``u_apb.req_wdata[12]/CLK``
      - 267.3 / 85.5 ps
    * - ``func``, FF
-     - ``u_datapath.u_acs.metric[107]/CLK``
-     - ``u_apb.prdata[0]/CLK``
+     - ``u_datapath.u_branch_metric.energy0[33]/CLK``
+     - ``u_apb.req_wdata[15]/CLK``
      - 158.0 / 50.9 ps
    * - ``shift``, SS
-     - ``u_input.dropped_count[11]/CLK``
-     - ``u_apb.prdata[0]/CLK``
+     - ``u_input.sector_samples[1]/CLK``
+     - ``u_apb.req_wdata[12]/CLK``
      - 283.1 / 85.5 ps
    * - ``shift``, FF
-     - ``u_input.dropped_count[11]/CLK``
-     - ``u_apb.prdata[0]/CLK``
+     - ``u_input.sector_samples[12]/CLK``
+     - ``u_apb.req_wdata[15]/CLK``
      - 167.8 / 50.9 ps
 
-The mean arrivals are with the extracted wires. At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks. It then times the folder once more in plain OpenSTA, from its netlist, parasitics and SDC with the kit's Liberty at SS, and the worst and total slack of each mode must again be the project's (+5.780 ps setup and +9.151 ps hold in ``func`` on the third routed run).
+At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks. It then times the folder once more in plain OpenSTA, from its netlist, parasitics and SDC with the kit's Liberty at SS, and the worst and total slack of each mode must again be the project's. In ``func`` both gave +5.780 ps of setup and +11.806 ps of hold slack on the third routed run, the figures that sign-off recorded.
+
+Note that the views sessions read the SDC before the parasitics, so their reports and timing models count the port budgets from registers chosen on cell delays alone. Their ``func`` hold slack at SS is +9.151 ps, 2.7 ps below sign-off's, and the reports in the hand-off folder come from those sessions.
 
 Physical
 --------

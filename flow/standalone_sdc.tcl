@@ -9,13 +9,19 @@ file mkdir $out
 set_thread_count $::env(THREADS)
 
 # SESSION
-# The same order as the views sessions, so the port budgets pick the same reference registers.
 read_db $build/final.odb
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [cell_libs [dict get $corner_process $corner] $vt_flavors] $macro_libs] {
   read_liberty $lib
 }
 set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+
+# PARASITICS AND CONSTRAINTS
+# The parasitics come before the SDC, as in sign-off, so the port budgets choose their reference
+# registers on extracted wires. They are read again after it, because OpenSTA times a load that is
+# set after the parasitics wrongly until they are read once more.
+read_spef $views/edenton_mds_$corner.spef
 if {$role eq "write"} {
   read_sdc constraints/$mode.sdc
 } else {
@@ -24,7 +30,6 @@ if {$role eq "write"} {
     error "the stand-alone SDC loaded the sign-off helper"
   }
 }
-source $platform_dir/setRC.tcl
 read_spef $views/edenton_mds_$corner.spef
 
 # SLACK
