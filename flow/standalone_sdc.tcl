@@ -63,7 +63,10 @@ foreach key [array names ::clock_arrival::chosen] {
   }
   dict set references $clock $pin
 }
-set database_name [file tail [file normalize $build/final.odb]]
+set database_name final.odb
+if {[file type $build/final.odb] eq "link"} {
+  append database_name " ([file readlink $build/final.odb])"
+}
 set handle [open constraints/$mode.sdc]
 set lines [split [string trimright [read $handle]] \n]
 close $handle

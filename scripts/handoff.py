@@ -118,8 +118,8 @@ for path in ir_logs:
     net = os.path.basename(path).split(".")[0]
     target = f"ir/{net}.rpt"
     with open(os.path.join(arguments.out, target), "w") as handle:
-        handle.write(f"Static IR drop on {net}, an estimate: every SRAM is taken at 4 mW, because the kit's SRAM "
-                     "views carry no power.\n")
+        handle.write(f"Static IR drop on {net}, an estimate: every SRAM is taken at 4 mW, as the sign-off "
+                     "configuration sets it.\n")
         handle.write(f"Sign-off run on {database} sha256 {signed_hash}, check ir {ir_check.get('status')}.\n")
         handle.write("".join(f"{line}\n" for line in items if line.startswith(f"drop/{net}")))
         handle.write("\n" + open(path).read())
