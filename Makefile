@@ -179,7 +179,8 @@ ci:
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final database unless told otherwise.
 CHECKS_DB ?= $(BUILD)/final.odb
-.PHONY: checks check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan check-cases check-idle-case signoff
+.PHONY: checks check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan check-cases check-idle-case \
+  check-handoff-case signoff
 checks: check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan
 check-vt: $(CHECKS_DB)
 	$(ODB_SCRIPT) scripts/vt_mix.py $(CHECKS_DB)
@@ -203,6 +204,8 @@ check-cases:
 	$(ODB_SCRIPT) tests/cases/checks/make_databases.py build/checks/databases
 	! $(ODB_SCRIPT) scripts/vt_mix.py tests/cases/checks/vt_mix_slvt.v
 	! scripts/xcheck tests/cases/checks/xcheck_unreset.v
+	scripts/check_lef.py tests/cases/checks/lef_open.lef
+	! scripts/check_lef.py tests/cases/checks/lef_covered.lef
 	$(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/clean.odb
 	for case in bad_tracks bad_trunk bad_padding; do \
 	  ! $(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/$$case.odb || exit 1; done
@@ -217,15 +220,70 @@ check-idle-case: $(BUILD)/synth.v
 	sed -f tests/cases/checks/idle_ungated.sed $(BUILD)/synth.v > build/checks/synth_ungated.v
 	! scripts/idle_power build/checks/synth_ungated.v build/checks/idle_power_ungated
 
+# About a minute, on a built hand-off folder: the plain OpenSTA check must fail when the port
+# delays of the stand-alone SDC count from the ideal clock instead of the reference register.
+HANDOFF_CASE := build/checks/handoff_case
+check-handoff-case:
+	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)/sdc
+	for item in edenton_mds.v liberty spef; do ln -s $(abspath $(HANDOFF))/$$item $(HANDOFF_CASE)/$$item; done
+	sed -f tests/cases/checks/handoff_ideal_reference.sed $(HANDOFF)/sdc/func_slow.sdc > $(HANDOFF_CASE)/sdc/func_slow.sdc
+	! grep -q reference_pin $(HANDOFF_CASE)/sdc/func_slow.sdc
+	HANDOFF_DIR=$(HANDOFF_CASE) HANDOFF_MODE=func HANDOFF_EXPECT=$(HANDOFF_SDC)/func_slow_write.slack.rpt \
+	  sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(HANDOFF_CASE)/sta.log 2>&1
+	grep "^handoff_sta:" $(HANDOFF_CASE)/sta.log
+	grep -q "^handoff_sta: FAIL" $(HANDOFF_CASE)/sta.log
+
 # SIGN-OFF
-# Everything from the checkout to GDS and views, the sign-off command, then our own checks.
-# A failing item does not stop the rest, and the target fails if anything failed. Make runs a
-# recipe line that holds $(MAKE) even under -n, so the sign-off command keeps a line of its own
-# and a dry run only prints it. The misses are collected in a file across the lines.
-SIGNOFF_MISSES := $(BUILD)/signoff.misses
+# Everything from the checkout to GDS and views, then the sign-off command with our own checks
+# beside it. Make runs a recipe line that holds $(MAKE) even under -n, so the sign-off and the
+# checks run from a script of their own, and a dry run only prints it.
 signoff:
 	$(MAKE) final gds views
-	@rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/$(TOP).toml -j $(THREADS) || echo "signoff run" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k checks || echo "own checks" >> $(SIGNOFF_MISSES)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed $$(paste -sd, $(SIGNOFF_MISSES))"; exit 1; fi
+	flow/signoff.sh $(BUILD) $(THREADS)
+
+# HAND-OFF
+# One folder for the chip team, built from the final database, its views and the last sign-off run.
+HANDOFF := build/handoff
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_MODES := func shift
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC)/$(mode)_$(corner).sdc))
+HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(mode)_slow_check.slack.rpt)
+HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/edenton_mds_$(corner).spef)
+IDLE_RESULT := build/checks/idle_power/result.txt
+.PHONY: handoff
+
+# The stand-alone SDC of each mode and corner, and the slack it gives beside the project's.
+$(HANDOFF_SDC)/func_%.sdc: $(VIEWS)/edenton_mds_%.spef flow/standalone_sdc.tcl constraints/func.sdc
+	FLOW_CORNER=$* FLOW_MODE=func FLOW_SDC_ROLE=write $(OPENROAD) -log $(LOGS)/standalone_func_$*.log flow/standalone_sdc.tcl > /dev/null
+	@$(call no_missing_objects,$(LOGS)/standalone_func_$*.log)
+
+$(HANDOFF_SDC)/shift_%.sdc: $(VIEWS)/edenton_mds_%.spef flow/standalone_sdc.tcl constraints/shift.sdc
+	FLOW_CORNER=$* FLOW_MODE=shift FLOW_SDC_ROLE=write $(OPENROAD) -log $(LOGS)/standalone_shift_$*.log flow/standalone_sdc.tcl > /dev/null
+	@$(call no_missing_objects,$(LOGS)/standalone_shift_$*.log)
+
+# The stand-alone SDC must give the project SDC's slack, endpoint by endpoint.
+$(HANDOFF_SDC)/%_slow_check.slack.rpt: $(HANDOFF_SDC)/%_slow.sdc
+	FLOW_CORNER=slow FLOW_MODE=$* FLOW_SDC_ROLE=check $(OPENROAD) -log $(LOGS)/standalone_$*_check.log flow/standalone_sdc.tcl > /dev/null
+	@$(call no_missing_objects,$(LOGS)/standalone_$*_check.log)
+	cmp $(HANDOFF_SDC)/$*_slow_write.slack.rpt $@ || (echo "$*: the stand-alone SDC gives other slack than constraints/$*.sdc"; false)
+
+# The full rule report. A failing rule still writes it, with its verdict at the end.
+RULE_REPORT := build/checks/rule_report.txt
+$(RULE_REPORT): $(BUILD)/final.odb scripts/rule_report.py $(wildcard $(IDLE_RESULT))
+	@mkdir -p build/checks
+	rm -f $@
+	$(ODB_SCRIPT) scripts/rule_report.py --out $@ $(BUILD)/final.odb > $(LOGS)/rule_report.log 2>&1 \
+	  || test -s $@ || (tail $(LOGS)/rule_report.log; false)
+	@grep "^Verdict" $@
+
+# The folder is timed once more in plain OpenSTA, from its own files and the kit's Liberty only.
+handoff: final gds views $(HANDOFF_SPEF) $(HANDOFF_SDC_FILES) $(HANDOFF_SDC_CHECKS) $(RULE_REPORT)
+	scripts/check_lef.py $(VIEWS)/edenton_mds.lef
+	python3 scripts/handoff.py --flow $(BUILD) --signoff build/signoff/$(TOP) --rules $(RULE_REPORT) --out $(HANDOFF)
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_EXPECT=$(HANDOFF_SDC)/$${mode}_slow_write.slack.rpt \
+	    sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(LOGS)/handoff_sta_$$mode.log 2>&1; \
+	  grep "^handoff_sta:" $(LOGS)/handoff_sta_$$mode.log; \
+	  grep -q "^handoff_sta: PASS" $(LOGS)/handoff_sta_$$mode.log || exit 1; \
+	done
+	@ls -R $(HANDOFF)
