@@ -172,7 +172,7 @@ Defect records
 
 Every processed sector is cut into windows of ``2**(WIN+1)`` pairs from position 0. The last window of a sector may be shorter. A window is flagged when ``8*E > K*V``, where ``E`` is the sum of the squared residuals of its samples and ``V`` the sum of the stored variances of their decided patterns (see the specification, section "Defect detector"). Each flagged window of a sector that is recorded writes one 39-bit record into the defect map, if ``CTRL.DEFECT_EN`` is set.
 
-The variances are those of the zone's row in the error variance window, as read once for each processed sector, recorded or not. The read is served in the first cycle from the rise cycle on in which no merge is pending or running and no APB write to the statistics memories is in its data cycle, and before any APB access that is still waiting. With the contract kept this is the rise cycle or the one after it. The sector uses the row as read for all its windows. Therefore:
+The variances are those of the zone's row in the error variance window, as read once for each processed sector, recorded or not. The read is served in the first cycle from the rise cycle on in which no merge is pending or running and no APB write is at the statistics memories, and before any APB access that is still waiting. With the contract kept this is the rise cycle or the one after it. The sector uses the row as read for all its windows. Therefore:
 
 - every merge of earlier sectors is seen,
 - an APB write to the row whose transfer completed before the rise cycle is seen,
@@ -404,10 +404,10 @@ Where requests meet
      - Outcome
    * - profile memories
      - load and APB access
-     - The load has priority. An APB access that arrives during a load waits for its end. A load that starts while an APB access is using the memories waits for that access, which takes at most 3 cycles. ``PROFILE_COMMIT`` abandons a running load and writes the staged profile in the next cycle, before a new load can start.
+     - The load has priority. An APB access that arrives during a load waits for its end. A load that starts while an APB access is using the memories waits for that access, which takes at most 3 cycles. ``PROFILE_COMMIT`` abandons a running load and writes the staged profile two cycles later, before a new load can start.
    * - statistics memories
      - merge, variance read at a rise, and APB access
-     - The merge has priority, then the variance read. An APB access that arrives while ``STATS_BUSY`` is high waits for the merge to end, so a read in that time returns the merged row and a write lands after the merge. An APB access waits one cycle for the variance read.
+     - The merge has priority, then the variance read. An APB access that arrives while ``STATS_BUSY`` is high waits for the merge to end, so a read in that time returns the merged row and a write lands after the merge. An APB access waits one cycle for the variance read. A write that loses its write cycle to a merge starting in that cycle reads its row again after the merge.
    * - defect map
      - detector write, east read, APB read
      - One access per cycle. The detector's write comes first, and the east fetch and an APB read take turns, so an APB read is served in its fourth cycle at the latest, even with two-pair windows that all flag while the east port drains.
@@ -427,7 +427,25 @@ Where requests meet
      - write during a sector
      - Taken at the merge start and at each record or merge decision.
 
-An APB access is handed to the core domain with a four-phase request and acknowledge. The APB side holds the address and data while the request is high, and the core captures them when it first sees the request. Transfers complete in order, one at a time, with wait states that depend on the core's load.
+An APB access is handed to the core domain with a four-phase request and acknowledge. The APB side holds the address and data while the request is high, and the core captures them when it first sees the request. Transfers complete in order, one at a time, with wait states that depend on the core's load. The core's part of an access runs from the ``core_clk`` cycle after it takes the request to the edge that raises its acknowledge. Requests to the profile and statistics memories are registered beside them, and their read word is registered there too, so without contention the core takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``core_clk`` cycles
+   * - register, ``PROFILE_COMMIT`` with nothing staged
+     - 1
+   * - ``PROFILE_COMMIT`` with a staged profile
+     - 2
+   * - profile write to the staged zone
+     - 3
+   * - statistics read or write
+     - 5
+   * - profile write to another zone
+     - 5, or 6 when a staged profile is written first
+   * - profile read
+     - 6
 
 Resets
 ------

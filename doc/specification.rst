@@ -135,7 +135,7 @@ and at the last pair of a window, or of the sector, the window is flagged when
 
 A full window has at most 32 samples, so ``E`` needs 19 bits (32 x 9,216 = 294,912). The detector accumulates the margin ``8*E - K*V`` instead of both sides. A pair adds at most 8 x 18,432 = 147,456 and takes off at most 255 x 2 x 65,535 = 33,422,850, so a pair's margin fits 26 signed bits and a window's, within 16 x 33,422,850 = 534,765,600 of zero, fits 30. A window is flagged when its margin is above zero.
 
-The variance read is served ahead of any APB access to the statistics memories and after a merge that is pending or running, and it waits one cycle for an APB write that is in its data cycle. A merge starts 40 cycles after its sector's fall and writes back 19 cycles later, before the 72-cycle gap is over, so with the contract kept the read is served in the rise cycle or the next one, and the row is in the detector's registers from cycle 3 at the latest. The first decided sample needs it at cycle 32. The row therefore holds every merge of the zone and every APB write whose memory write came before the read.
+The variance read is served ahead of any APB access to the statistics memories and after a merge that is pending or running, and it waits one cycle for an APB write that is at the memories. A merge starts 40 cycles after its sector's fall and writes back 19 cycles later, before the 72-cycle gap is over, so with the contract kept the read is served in the rise cycle or the next one, and the row is in the detector's registers from cycle 3 at the latest. The first decided sample needs it at cycle 32. The row therefore holds every merge of the zone and every APB write whose memory write came before the read.
 
 A flagged window is a trigger. A flagged window of a recorded sector writes its record while ``CTRL.DEFECT_EN`` is set.
 
@@ -209,7 +209,9 @@ Memories
      - two 256-word capture rings, one recording and one held
      - ring write to the recording ring, APB read of the held ring
 
-The fakerams are single-port with no write mask, so an APB write of statistics is a read-modify-write that the function's priority holds off as a whole. Profile words are merged into a 192-bit staged profile in the register block and written to the three profile SRAMs in one cycle, so a load never sees part of a rewrite. The stage is 201 flops: the profile, its zone and a valid bit. The register file has separate read and write ports and a bit mask. Every macro is behind an ``mds_sram_*`` wrapper, and each has a typical-only Liberty view, so figures that rest on it are estimates.
+The fakerams are single-port with no write mask, so an APB write of statistics is a read-modify-write that the function's priority holds off as a whole.
+
+The register block sits on the south edge, far from the statistics SRAMs on the north edge and the profile SRAMs in the north-west, so its requests to them are registered next to those SRAMs. Chip enable, write enable and address come from flops there, and so does the statistics write row, which is the row as read with the written bytes merged in. The read word is registered there as well before it goes south. A request reaches the SRAMs a cycle after the register block issues it, so a statistics access or a profile read takes two cycles more than with unregistered requests, and a profile write that fetches its zone one more. The merge and the variance read still win at the SRAM pins, so a statistics request that meets one of them in its SRAM cycle is issued again, and a write that meets a merge starts over with its read. The loader is held off from the cycle the register block claims the profile SRAMs until its registered request has been served. Profile words are merged into a 192-bit staged profile in the register block and written to the three profile SRAMs in one cycle, so a load never sees part of a rewrite. The stage is 201 flops: the profile, its zone and a valid bit. The register file has separate read and write ports and a bit mask. Every macro is behind an ``mds_sram_*`` wrapper, and each has a typical-only Liberty view, so figures that rest on it are estimates.
 
 Clocks, resets and test
 -----------------------
@@ -308,7 +310,7 @@ The macros take 11,346 um2:
 
 With the standard-cell area from synthesis, the core is (macros + cells) / 0.52 at the start, with height = 1.6 x width and the long side running north to south. The defect map is 166.6 um tall and cannot be turned, since its pins lie on M4 along one edge, so a portrait outline lets it stand upright against the east edge.
 
-At RTL freeze the synthesized cells take 7,479 um2, so the core is (7,479 + 11,346) / 0.52 = 36,202 um2, rounded to whole sites and rows as 150.444 x 240.840 um (36,233 um2, 52.0%). Four rows of margin (1.080 um) on each side hold the pins, so the die is 152.604 x 243.000 um, 37,083 um2. The outline is fixed from here on. The RTL changes of the second review (R9 to R12) and the map arbitration took synthesis to 64,606 cells and 7,198 um2, so the same core now starts at 51.2%.
+At RTL freeze the synthesized cells take 7,479 um2, so the core is (7,479 + 11,346) / 0.52 = 36,202 um2, rounded to whole sites and rows as 150.444 x 240.840 um (36,233 um2, 52.0%). Four rows of margin (1.080 um) on each side hold the pins, so the die is 152.604 x 243.000 um, 37,083 um2. The outline is fixed from here on. The RTL changes of the second review (R9 to R12), the map arbitration and the registered memory requests took synthesis to 65,688 cells and 7,337 um2, so the same core now starts at 51.6%.
 
 The macros are placed from the data flow:
 

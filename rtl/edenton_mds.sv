@@ -110,9 +110,29 @@ module edenton_mds #(
   logic [1:0]   mem_cap_ce;
   logic         mem_we;
   logic [10:0]  mem_addr;
-  logic [127:0] mem_wdata;
+  logic [1:0]   mem_select;
+  logic [1:0]   mem_word;
+  logic [31:0]  mem_wdata;
+  logic [3:0]   mem_strb;
+  logic         mem_fetch;
+  logic [31:0]  mem_rdata;
   logic         map_read;
   logic         map_grant;
+
+  // APB access at the profile and statistics memories
+  logic [2:0]   access_stats_ce;
+  logic         access_stats_we;
+  logic [7:0]   access_stats_addr;
+  logic         access_prof_ce;
+  logic         access_prof_we;
+  logic [7:0]   access_prof_addr;
+  logic         access_prof;       // the last read was of a profile memory
+  logic [1:0]   access_select;
+  logic [1:0]   access_word;
+  logic [31:0]  access_wdata;
+  logic [3:0]   access_strb;
+  logic [127:0] access_read_row;
+  logic [127:0] access_row;        // row as read, with the written bytes merged
 
   // Crossing
   logic         req;
@@ -232,7 +252,7 @@ module edenton_mds #(
   );
 
   // DATAPATH
-  assign apb_stats_write = apb_stats_req && mem_we;
+  assign apb_stats_write = access_stats_we && (access_stats_ce != '0);
 
   mds_datapath #(
     .PATTERN_BITS (PATTERN_BITS)
@@ -259,7 +279,7 @@ module edenton_mds #(
     .defect_en       (defect_en),
     .stats_en        (stats_en),
     .merge_shift     (merge_shift),
-    .apb_prof_busy   (apb_prof_busy),
+    .apb_prof_busy   (apb_prof_busy || access_prof_ce),
     .apb_prof_req    (apb_prof_req),
     .apb_stats_req   (apb_stats_req),
     .apb_stats_write (apb_stats_write),
@@ -286,32 +306,85 @@ module edenton_mds #(
     .sector_busy     (sector_busy)
   );
 
+  // APB ACCESS REGISTERS
+  // The access engine's profile and statistics requests are registered here, so every pin of
+  // these memories is driven from a flop. The engine allows for the cycle they add.
+  always_ff @(posedge csr_clk) begin
+    if (rst) begin
+      access_stats_ce <= '0;
+      access_prof_ce <= 1'b0;
+    end else begin
+      access_stats_ce <= mem_stats_ce;
+      access_prof_ce <= mem_prof_ce;
+    end
+  end
+
+  always_ff @(posedge csr_clk) begin
+    if (mem_stats_ce != '0) begin
+      access_stats_we <= mem_we;
+      access_stats_addr <= mem_addr[7:0];
+    end
+    if (mem_prof_ce) begin
+      access_prof_we <= mem_prof_we;
+      access_prof_addr <= mem_prof_addr;
+    end
+    if ((mem_stats_ce != '0) || mem_prof_ce) begin
+      access_prof <= mem_prof_ce;
+      access_select <= mem_select;
+      access_word <= mem_word;
+      access_wdata <= mem_wdata;
+      access_strb <= mem_strb;
+    end
+  end
+
+  // Row of the last read, its word for the engine and, for a statistics write, the row to write
+  always_comb begin
+    access_read_row = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (access_select == 2'(i)) begin
+        access_read_row = access_prof ? {64'd0, prof_rdata[64 * i +: 64]} : stats_rdata[128 * i +: 128];
+      end
+    end
+  end
+
+  always_ff @(posedge csr_clk) begin
+    if (mem_fetch) begin
+      mem_rdata <= access_read_row[32 * access_word +: 32];
+      for (int w = 0; w < 4; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          access_row[32 * w + 8 * b +: 8] <= (access_word == 2'(w)) && access_strb[b] ?
+                                             access_wdata[8 * b +: 8] : access_read_row[32 * w + 8 * b +: 8];
+        end
+      end
+    end
+  end
+
   // PROFILE MEMORIES
   // The loader reads all three rows at once and always wins over the access engine, which
   // writes all three at once from its staged profile.
   mds_sram_256x64 u_profile0 (
     .clk   (core_clk),
-    .ce    (prof_ce || mem_prof_ce),
-    .we    (!prof_ce && mem_prof_we),
-    .addr  (prof_ce ? prof_addr : mem_prof_addr),
+    .ce    (prof_ce || access_prof_ce),
+    .we    (!prof_ce && access_prof_we),
+    .addr  (prof_ce ? prof_addr : access_prof_addr),
     .wdata (mem_prof_wdata[63:0]),
     .rdata (prof_rdata[63:0])
   );
 
   mds_sram_256x64 u_profile1 (
     .clk   (core_clk),
-    .ce    (prof_ce || mem_prof_ce),
-    .we    (!prof_ce && mem_prof_we),
-    .addr  (prof_ce ? prof_addr : mem_prof_addr),
+    .ce    (prof_ce || access_prof_ce),
+    .we    (!prof_ce && access_prof_we),
+    .addr  (prof_ce ? prof_addr : access_prof_addr),
     .wdata (mem_prof_wdata[127:64]),
     .rdata (prof_rdata[127:64])
   );
 
   mds_sram_256x64 u_profile2 (
     .clk   (core_clk),
-    .ce    (prof_ce || mem_prof_ce),
-    .we    (!prof_ce && mem_prof_we),
-    .addr  (prof_ce ? prof_addr : mem_prof_addr),
+    .ce    (prof_ce || access_prof_ce),
+    .we    (!prof_ce && access_prof_we),
+    .addr  (prof_ce ? prof_addr : access_prof_addr),
     .wdata (mem_prof_wdata[191:128]),
     .rdata (prof_rdata[191:128])
   );
@@ -320,28 +393,28 @@ module edenton_mds #(
   // The merge reads and writes all three rows at once and always wins over the access engine.
   mds_sram_256x128 u_stats0 (
     .clk   (core_clk),
-    .ce    (stats_ce || mem_stats_ce[0]),
-    .we    (stats_ce ? stats_we : mem_we),
-    .addr  (stats_ce ? stats_addr : mem_addr[7:0]),
-    .wdata (stats_ce ? stats_wdata[127:0] : mem_wdata),
+    .ce    (stats_ce || access_stats_ce[0]),
+    .we    (stats_ce ? stats_we : access_stats_we),
+    .addr  (stats_ce ? stats_addr : access_stats_addr),
+    .wdata (stats_ce ? stats_wdata[127:0] : access_row),
     .rdata (stats_rdata[127:0])
   );
 
   mds_sram_256x128 u_stats1 (
     .clk   (core_clk),
-    .ce    (stats_ce || mem_stats_ce[1]),
-    .we    (stats_ce ? stats_we : mem_we),
-    .addr  (stats_ce ? stats_addr : mem_addr[7:0]),
-    .wdata (stats_ce ? stats_wdata[255:128] : mem_wdata),
+    .ce    (stats_ce || access_stats_ce[1]),
+    .we    (stats_ce ? stats_we : access_stats_we),
+    .addr  (stats_ce ? stats_addr : access_stats_addr),
+    .wdata (stats_ce ? stats_wdata[255:128] : access_row),
     .rdata (stats_rdata[255:128])
   );
 
   mds_sram_256x128 u_stats2 (
     .clk   (core_clk),
-    .ce    (stats_ce || mem_stats_ce[2]),
-    .we    (stats_ce ? stats_we : mem_we),
-    .addr  (stats_ce ? stats_addr : mem_addr[7:0]),
-    .wdata (stats_ce ? stats_wdata[383:256] : mem_wdata),
+    .ce    (stats_ce || access_stats_ce[2]),
+    .we    (stats_ce ? stats_we : access_stats_we),
+    .addr  (stats_ce ? stats_addr : access_stats_addr),
+    .wdata (stats_ce ? stats_wdata[383:256] : access_row),
     .rdata (stats_rdata[383:256])
   );
 
@@ -523,9 +596,13 @@ module edenton_mds #(
     .map_grant          (map_grant),
     .mem_we             (mem_we),
     .mem_addr           (mem_addr),
+    .mem_select         (mem_select),
+    .mem_word           (mem_word),
     .mem_wdata          (mem_wdata),
+    .mem_strb           (mem_strb),
+    .mem_fetch          (mem_fetch),
+    .mem_rdata          (mem_rdata),
     .prof_rdata         (prof_rdata),
-    .stats_rdata        (stats_rdata),
     .map_rdata          (map_rdata),
     .cap_rdata          (cap_rdata)
   );

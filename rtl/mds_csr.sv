@@ -70,9 +70,13 @@ module mds_csr (
   input  logic         map_grant,
   output logic         mem_we,
   output logic [10:0]  mem_addr,
-  output logic [127:0] mem_wdata,
+  output logic [1:0]   mem_select,
+  output logic [1:0]   mem_word,
+  output logic [31:0]  mem_wdata,
+  output logic [3:0]   mem_strb,
+  output logic         mem_fetch,     // registered read at the memories' outputs
+  input  logic [31:0]  mem_rdata,     // word of the last fetch
   input  logic [191:0] prof_rdata,
-  input  logic [383:0] stats_rdata,
   input  logic [38:0]  map_rdata,
   input  logic [127:0] cap_rdata
 );
@@ -96,11 +100,14 @@ module mds_csr (
   localparam logic [3:0] REG_CAPTURE_CTRL = 4'd13;
   localparam logic [3:0] REG_CAPTURE_PTR = 4'd14;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_IDLE,
     S_DECODE,
     S_WAIT,
     S_CLAIM,
+    S_ISSUE,
+    S_FETCH,
+    S_WRITE,
     S_DATA,
     S_ACK
   } state_t;
@@ -123,7 +130,6 @@ module mds_csr (
   logic         is_map;
   logic         is_cap;
   logic [3:0]   reg_index;
-  logic [1:0]   mem_select;
   logic [1:0]   word;
   logic         reg_read_only;
   logic         reg_mapped;
@@ -131,9 +137,10 @@ module mds_csr (
   logic         engine_active;
   logic         issue_read;
   logic         issue_write;
+  logic         stats_lost;
   logic [31:0]  byte_mask;
   logic [31:0]  reg_rdata;
-  logic [127:0] row;
+  logic [63:0]  row;
   logic [31:0]  row_word;
   logic [5:0]   events_set;
   logic [5:0]   events_clear;
@@ -292,26 +299,36 @@ module mds_csr (
   end
 
   // MEMORY ACCESS
+  // Profile and statistics requests are registered beside the memories and reach them in the
+  // next cycle (S_ISSUE or S_WRITE), and their read word is registered there too (S_FETCH).
   // A profile access claims the memories for one cycle before reading, and backs off
   // if a load started in the cycle of the claim.
-  assign engine_active = (state == S_DECODE) || (state == S_WAIT) || (state == S_CLAIM) || (state == S_DATA);
+  assign engine_active = (state != S_IDLE) && (state != S_ACK);
   assign is_commit = is_reg && write && (reg_index == REG_PROFILE_COMMIT);
   assign uses_prof = is_prof || is_commit;
-  assign apb_prof_busy = ((state == S_CLAIM) || (state == S_DATA)) && uses_prof;
+  assign apb_prof_busy = ((state == S_CLAIM) || (state == S_ISSUE)) && uses_prof;
   assign apb_prof_req = engine_active &&
                         (is_prof || (is_reg && ((reg_index == REG_TARGET) || (reg_index == REG_PROFILE_COMMIT))));
   assign apb_stats_req = engine_active && is_stats;
   assign map_read = (state == S_WAIT) && is_map;
 
+  // The merge and the variance read decide at the memories, so a statistics access that meets
+  // them there is lost and issued again, from the read when it was the write.
+  assign stats_lost = ((state == S_ISSUE) || (state == S_WRITE)) && is_stats && stats_ce;
+
   always_comb begin
     issue_read = 1'b0;
-    if (state == S_WAIT) begin
-      issue_read = (is_stats && !stats_busy && !stats_ce) || is_cap;
+    if ((state == S_WAIT) || stats_lost) begin
+      issue_read = (is_stats && !stats_busy) || ((state == S_WAIT) && is_cap);
     end
   end
 
-  assign issue_write = (state == S_DATA) && write && is_stats;
+  assign issue_write = (state == S_FETCH) && write && is_stats;
   assign mem_we = issue_write;
+  assign mem_fetch = state == S_FETCH;
+  assign mem_word = word;
+  assign mem_wdata = wdata;
+  assign mem_strb = write ? strb : 4'b0000;
 
   always_comb begin
     mem_stats_ce = '0;
@@ -342,7 +359,7 @@ module mds_csr (
   assign flush = prof_free && stage_valid && (is_commit || (is_prof && write && !stage_hit));
   assign prof_read = prof_free && !flush && is_prof && !(write && stage_hit);
   assign stage_merge = prof_free && is_prof && write && stage_hit;
-  assign stage_fill = (state == S_DATA) && is_prof && write;
+  assign stage_fill = (state == S_FETCH) && is_prof && write;
 
   assign mem_prof_ce = flush || prof_read;
   assign mem_prof_we = flush;
@@ -378,45 +395,20 @@ module mds_csr (
     end
   end
 
-  // Row as read, then merged with the written bytes
+  // READ WORD
   always_comb begin
     row = '0;
-    for (int i = 0; i < 3; i++) begin
-      if (is_prof && (mem_select == 2'(i))) begin
-        row[63:0] = row[63:0] | prof_rdata[64 * i +: 64];
-      end
-      if (is_stats && (mem_select == 2'(i))) begin
-        row = row | stats_rdata[128 * i +: 128];
-      end
-    end
     if (is_map) begin
-      row[38:0] = row[38:0] | map_rdata;
+      row[38:0] = map_rdata;
     end
     for (int i = 0; i < 2; i++) begin
       if (is_cap && (cap_ring == 1'(i))) begin
-        row[63:0] = row[63:0] | cap_rdata[64 * i +: 64];
+        row = row | cap_rdata[64 * i +: 64];
       end
     end
   end
 
-  always_comb begin
-    row_word = '0;
-    for (int w = 0; w < 4; w++) begin
-      if (word == 2'(w)) begin
-        row_word = row_word | row[32 * w +: 32];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      if (word == 2'(w)) begin
-        mem_wdata[32 * w +: 32] = (row[32 * w +: 32] & ~byte_mask) | (wdata & byte_mask);
-      end else begin
-        mem_wdata[32 * w +: 32] = row[32 * w +: 32];
-      end
-    end
-  end
+  assign row_word = (is_prof || is_stats) ? mem_rdata : (word[0] ? row[63:32] : row[31:0]);
 
   // ENGINE
   always_comb begin
@@ -441,6 +433,8 @@ module mds_csr (
           if (!load_busy && !prof_ce) begin
             state_next = S_CLAIM;
           end
+        end else if (issue_read && is_stats) begin
+          state_next = S_ISSUE;
         end else if (issue_read || (map_read && map_grant)) begin
           state_next = S_DATA;
         end
@@ -453,7 +447,34 @@ module mds_csr (
         end else if (flush) begin
           state_next = S_CLAIM;
         end else if (prof_read) begin
+          state_next = S_ISSUE;
+        end else begin
+          state_next = S_ACK;
+        end
+      end
+      S_ISSUE: begin
+        if (stats_lost && issue_read) begin
+          state_next = S_ISSUE;
+        end else if (stats_lost) begin
+          state_next = S_WAIT;
+        end else begin
+          state_next = S_FETCH;
+        end
+      end
+      S_FETCH: begin
+        if (issue_write) begin
+          state_next = S_WRITE;
+        end else if (write) begin
+          state_next = S_ACK;
+        end else begin
           state_next = S_DATA;
+        end
+      end
+      S_WRITE: begin
+        if (stats_lost && issue_read) begin
+          state_next = S_ISSUE;
+        end else if (stats_lost) begin
+          state_next = S_WAIT;
         end else begin
           state_next = S_ACK;
         end
@@ -512,7 +533,7 @@ module mds_csr (
     if (state == S_DECODE) begin
       ack_rdata <= (write || !is_reg) ? '0 : reg_rdata;
     end else if (state == S_DATA) begin
-      ack_rdata <= write ? '0 : row_word;
+      ack_rdata <= row_word;
     end
   end
 

@@ -42,8 +42,9 @@ The RTL was frozen at commit 5c17af2 (`PATTERN_BITS` = 2). The outline follows f
 | Profile writes collect in a staged profile, written to the three SRAMs in one cycle | review R11: a zone change in a rewrite loaded a torn profile |
 | The capture SRAMs are two rings that swap when an event completes, with `HOLD` for reads | review R12: a frozen ring missed every later event |
 | The map's east fetch and APB reads take turns | a bench run of the review: an APB map read waited for a whole sector |
+| APB access into the statistics and profile SRAMs registered beside them | timing report: `u_csr.addr[13]` into `u_stats` `wd_in` missed setup by 31.9 ps at SS before ECO |
 
-After these changes synthesis gives 64,606 cells (7,198 um2), so the frozen core starts at 51.2%.
+After these changes synthesis gives 65,688 cells (7,337 um2), so the frozen core starts at 51.6%.
 
 ## Layout of the repository
 
