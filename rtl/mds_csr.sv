@@ -313,7 +313,8 @@ module mds_csr (
   assign map_read = (state == S_WAIT) && is_map;
 
   // The merge and the variance read decide at the memories, so a statistics access that meets
-  // them there is lost and issued again, from the read when it was the write.
+  // them there is lost and issued again. A write is blocked only by a merge, which makes it wait
+  // and start over from its read.
   assign stats_lost = ((state == S_ISSUE) || (state == S_WRITE)) && is_stats && stats_ce;
 
   always_comb begin
@@ -471,9 +472,7 @@ module mds_csr (
         end
       end
       S_WRITE: begin
-        if (stats_lost && issue_read) begin
-          state_next = S_ISSUE;
-        end else if (stats_lost) begin
+        if (stats_lost) begin
           state_next = S_WAIT;
         end else begin
           state_next = S_ACK;

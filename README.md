@@ -44,7 +44,7 @@ The RTL was frozen at commit 5c17af2 (`PATTERN_BITS` = 2). The outline follows f
 | The map's east fetch and APB reads take turns | a bench run of the review: an APB map read waited for a whole sector |
 | APB access into the statistics and profile SRAMs registered beside them | timing report: `u_csr.addr[13]` into `u_stats` `wd_in` missed setup by 31.9 ps at SS before ECO |
 
-After these changes synthesis gives 65,688 cells (7,337 um2), so the frozen core starts at 51.6%.
+After these changes synthesis gives 65,441 cells (7,328 um2), so the frozen core starts at 51.5%.
 
 ## Layout of the repository
 
