@@ -12,7 +12,11 @@ from mds_model import Command  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ACCESS_CYCLES = 80
+# A map read on an idle map sees apb_pready after 5 edges of its access phase. The map may hold it
+# off for 3 core cycles (3.3 ns), less than one apb_pclk period, so it may take one edge more.
+MAP_READ_WAIT = 6
 MARGIN = 60
+STAGE_FLIP = (1 << 192) - 1
 MERGE_BUDGET = 80
 
 # Model settings the cases must not depend on: APB arrival and spacing, east pacing, merge length
@@ -224,22 +228,39 @@ class Case:
         check = dict(kind='write', error=error, abort=abort is not None or unchecked)
         return self.command(Command(mds.OP_WRITE, address, strobe, flags, data, 0, param), check, budget, at)
 
+    # or_error: the read may end in an error, and otherwise must return expect under mask.
+    # wait_bound: apb_pclk edges of the access phase up to and including the one with apb_pready.
+    # at_once: after an abort, the next access starts as the APB reset ends
     def read(self, address, mask=0xFFFFFFFF, at=None, error=None, budget=ACCESS_CYCLES, either=False,
-             unchecked=False, abort=None, known_only=False, expect=None):
-        check = dict(kind='read', mask=mask, error=error, either=either, unchecked=unchecked,
-                     abort=abort is not None, known_only=known_only, expect=expect, address=address)
+             unchecked=False, abort=None, known_only=False, expect=None, or_error=False, wait_bound=None,
+             at_once=False):
+        if or_error and expect is None:
+            raise CaseError('%s: a read that may fail needs its expected value' % self.name)
+        if wait_bound is not None and either:
+            raise CaseError('%s: a wait bound and a second value share the parameter' % self.name)
+        check = dict(kind='read', mask=mask, error=error, either=either, unchecked=unchecked or or_error,
+                     abort=abort is not None, known_only=known_only, expect=expect, address=address,
+                     or_error=or_error)
         flags = 0
         param = 0
-        if unchecked:
+        if unchecked or or_error:
             flags |= mds.FLAG_UNCHECKED
         if abort is not None:
             flags |= mds.FLAG_ABORT
-            param = abort
+            param = abort | (int(at_once) << 31)
+        if wait_bound is not None:
+            param = wait_bound
         resolved = address if isinstance(address, int) else 0
         return self.command(Command(mds.OP_READ, resolved, 0xF, flags, 0, mask, param), check, budget, at)
 
-    def apb_reset(self, cycles, at=None):
-        return self.command(Command(mds.OP_APB_RESET, param=cycles), dict(kind='none'), 20, at)
+    # at_once: the next access starts its setup phase on the edge at which apb_presetn rises
+    def apb_reset(self, cycles, at=None, at_once=False):
+        param = cycles | (int(at_once) << 31)
+        return self.command(Command(mds.OP_APB_RESET, param=param), dict(kind='none'), 20, at)
+
+    # Either reads inside a group must all return their first or all their second value
+    def group(self, open_group):
+        return self.command(Command(mds.OP_GROUP, param=int(open_group)), dict(kind='none'), 0)
 
     # held: the core's interrupt is high but the APB side's synchronizers still hold apb_irq low
     def irq(self, at=None, expect=None, held=False):
@@ -258,8 +279,8 @@ class Case:
                             check, ACCESS_CYCLES, at)
 
     # APB SEQUENCES
-    def write_profile(self, zone, at=None):
-        profile = zone.profile()
+    def write_profile(self, zone, at=None, profile=None):
+        profile = zone.profile() if profile is None else profile
         first = True
         for row in range(3):
             for half in range(2):
@@ -288,6 +309,13 @@ class Case:
         for row in range(3):
             for half in range(2):
                 self.read(profile_address(zone_number, row, half), at=at if first else None)
+                first = False
+
+    def read_profile_either(self, zone_number, at=None):
+        first = True
+        for row in range(3):
+            for half in range(2):
+                self.read(profile_address(zone_number, row, half), either=True, at=at if first else None)
                 first = False
 
     def read_capture_word(self, index, at=None):
@@ -358,6 +386,10 @@ class Case:
                                     (self.name, index, command.address, response.error))
                 command.flags = (command.flags & ~mds.FLAG_ERROR) | response.error
             elif kind == 'read':
+                if check['or_error']:
+                    command.mask = check['mask']
+                    command.data = check['expect'] & check['mask']
+                    continue
                 if check['unchecked'] or check['abort']:
                     command.mask = 0
                     continue
@@ -878,7 +910,7 @@ def reset_in_sector(case):
     # APB while the core is in reset, and in the first cycle after it
     case.write(mds.CTRL, 0, at=reset_start + 100, error=True)
     case.read(mds.ID, error=True)
-    case.read(mds.ID, at=reset_end, unchecked=True, budget=50)
+    case.read(mds.ID, at=reset_end, or_error=True, expect=mds.ID_VALUE, budget=50)
     case.read(mds.ID, at=reset_end + 50, expect=mds.ID_VALUE)
 
     # Registers at reset values, map empty, memories kept
@@ -936,7 +968,7 @@ def run_apb_reset(case):
     case.read(mds.ID, expect=mds.ID_VALUE)
     case.read(stats_address(zone.number, 0, 0), at=rise + 1000, abort=1, budget=2 * ACCESS_CYCLES)
     case.read(mds.ID, expect=mds.ID_VALUE)
-    case.apb_reset(6, at=rise + 1500)
+    case.apb_reset(6, at=rise + 1500, at_once=True)
     case.read(mds.CTRL, expect=0x3)
     case.write(mds.PROFILE_COMMIT, 1)
     case.read(target, either=True, at=rise + 2000)
@@ -1185,10 +1217,33 @@ def resets_that_cut(case):
     for other in [zone, flood] + kept:
         case.read_profile(other.number)
 
-    # A core reset in a long idle, then a sector on the profile loaded after it
+    # Core resets that cut PROFILE_COMMIT of a whole staged profile, falling 2 to 14 cycles after
+    # its WAIT. Each zone must then read wholly old or wholly new.
+    committed = [Zone(number, case.rng) for number in (0x28, 0x2B, 0x2C, 0x2D)]
+    for other in committed:
+        case.write_profile(other, at=max(case.cursor, case.now))
+    case.write(mds.PROFILE_COMMIT, 1)
+    case.settle()
+    for attempt, other in enumerate(committed):
+        case.write_profile(other, at=case.now, profile=other.profile() ^ STAGE_FLIP)
+        case.settle()
+        case.write(mds.PROFILE_COMMIT, 1, at=case.now, unchecked=True)
+        case.idle(2 + 4 * attempt)
+        case.core_reset(8)
+        case.idle(300)
+    case.at(case.now)
+    for other in committed:
+        case.group(True)
+        case.read_profile_either(other.number)
+        case.group(False)
+
+    # A core reset in a long idle, then a sector on the profile loaded after it. The read in the
+    # reset's first cycle may still be refused, and must otherwise return the kept memory word.
     case.settle()
     case.idle(1000)
     case.core_reset(4)
+    word = zone.profile() & 0xFFFFFFFF
+    case.read(profile_address(zone.number, 0, 0), at=case.now, or_error=True, expect=word, budget=50)
     case.idle(300)
     rise1, fall1 = case.sector(sector_data(case, zone, 600, [(300, 10)]), zone.number)
     case.idle(200)
@@ -1197,8 +1252,8 @@ def resets_that_cut(case):
 
     # Every two-pair window flags, and the records wait with rec_ready low. Once rec_ready
     # rises, the east drain and the detector's writes want the map in every cycle, and map reads
-    # must still be served within four cycles (an assertion in the map control). The first read
-    # is cut by an APB reset of 4 cycles, and an IRQ_ENABLE write follows at once.
+    # must still be served within four cycles, which the reads' wait bound checks at the ports.
+    # A later read is cut by an APB reset of 4 cycles, and an IRQ_ENABLE write follows at once.
     case.write(mds.DEFECT_CFG, 0x000)
     case.settle(zone=flood.number)
     case.idle(200, ready=0)
@@ -1208,23 +1263,28 @@ def resets_that_cut(case):
     rise2, fall2 = case.sector(sector_data(case, flood, pairs, scale=1.5), flood.number, ready=ready)
     case.idle(1200, ready=1)
     ready_cycle = rise2 + 440
-    case.read(map_address(150, 0), at=ready_cycle + 5, abort=6)
+    first = True
+    for row in (30, 60, 90, 120):
+        for half in (1, 0):
+            case.read(map_address(row, half), wait_bound=MAP_READ_WAIT, at=ready_cycle + 5 if first else None)
+            first = False
+    case.read(map_address(150, 0), abort=6)
     case.write(mds.IRQ_ENABLE, mds.CAPTURE_DONE, budget=ACCESS_CYCLES + 500)
     case.read(mds.IRQ_ENABLE, expect=mds.CAPTURE_DONE)
-    case.read(map_address(7, 1))
+    case.read(map_address(7, 1), wait_bound=MAP_READ_WAIT)
     case.read(mds.ID, expect=mds.ID_VALUE)
-    case.read(map_address(150, 0))
-    case.read(mds.MAP_STATUS, mask=0xFFF, expect=0, at=fall2 + 1000)
+    case.read(map_address(150, 0), wait_bound=MAP_READ_WAIT)
+    case.read(mds.MAP_STATUS, mask=0xFFF, expect=0, at=fall2 + 1000 + 8 * ACCESS_CYCLES)
     case.read(mds.EVENTS, expect=mds.RECORD)
     case.notes.append(('flood', (rise2, ready_cycle)))
 
     # A statistics read in the drain waits about 60 cycles for the merge's end. An APB reset cuts
-    # it, and the next request rises while the core is still waiting on the old read, so the
-    # write must wait for the old read and then be taken as new.
+    # it, and the next request rises in the reset's first cycle while the core is still waiting on
+    # the old read, so the write must wait for the old read and then be taken as new.
     case.settle(zone=zone.number)
     case.idle(mds.ZONE_AGE + mds.LOAD_CYCLES + 40)
     rise3, fall3 = case.sector(sector_data(case, zone, 400, [(200, 10)]), zone.number)
-    case.read(stats_address(zone.number, 0, 0), at=fall3 + 5, abort=2)
+    case.read(stats_address(zone.number, 0, 0), at=fall3 + 5, abort=2, at_once=True)
     case.write(mds.IRQ_ENABLE, mds.RECORD, budget=ACCESS_CYCLES + MERGE_BUDGET)
     case.read(mds.IRQ_ENABLE, expect=mds.RECORD)
     case.read_stats(zone.number)
@@ -1355,6 +1415,30 @@ def rewrite_across_zone_change(case):
     case.read(mds.EVENTS, mask=mds.CAPTURE_DONE, expect=0)
     case.read(capture_address(0), error=True)
 
+    # Event D completes under HOLD early in a sector, and HOLD is cleared in its middle. D swaps in
+    # at once, the other ring records on, and event E late in the same sector swaps in as well.
+    case.write(mds.CAPTURE_CTRL, (1 << 17) | post)
+    case.settle()
+    rise8, fall8 = case.sector(sector_data(case, five, 3000, [(200, 8), (2500, 8)]), five.number)
+    case.idle(200)
+    case.read(mds.STATUS, mask=0x30, expect=0x00, at=rise8 + 1000)
+    case.read(mds.EVENTS, mask=mds.CAPTURE_DONE, expect=0)
+    case.write(mds.CAPTURE_CTRL, post)
+    case.read(mds.STATUS, mask=0x34, expect=0x34)
+    case.read(mds.EVENTS, mask=mds.CAPTURE_DONE, expect=mds.CAPTURE_DONE)
+    hold_read = case.cursor
+    case.read(mds.CAPTURE_PTR)
+    for index in [held_pointer(hold_read), near_trigger(hold_read, 0), held_pointer(hold_read, -1)]:
+        case.read_capture_word(index)
+    case.write(mds.EVENTS, mds.CAPTURE_DONE)
+    case.read(mds.EVENTS, mask=mds.CAPTURE_DONE, expect=0)
+    if case.cursor > rise8 + 2400:
+        raise CaseError('%s: the HOLD reads run into event E' % case.name)
+    case.read(mds.EVENTS, mask=mds.CAPTURE_DONE, expect=mds.CAPTURE_DONE,
+              at=fall8 + mds.DRAIN_CYCLES + MERGE_BUDGET)
+    case.read(mds.STATUS, mask=0x30, expect=0x30)
+    case.write(mds.EVENTS, mds.CAPTURE_DONE)
+
     # Core reset halfway through a rewrite of zone 4: the staged words are lost and a later write
     # to another zone must not carry them into the memories
     new_four = Zone(four.number, case.rng)
@@ -1474,18 +1558,21 @@ RUNS = [
      'late zone, short gap of 71 and a sector without a profile'),
     ('profile_commit', run_profile_commit, 505,
      'profile rewrite with PROFILE_COMMIT, TARGET written in mid-sector, zone change after three of '
-     'six profile words, core reset in a rewrite, capture of the later of two events, HOLD and ARM'),
+     'six profile words, core reset in a rewrite, capture of the later of two events, HOLD and ARM, '
+     'HOLD cleared in mid-sector with an event waiting'),
     ('backpressure', run_backpressure, 606,
      'rec_ready low across a sector end, then map overflow and drain'),
     ('long_sector', run_long_sector, 707,
      'a pattern that never occurs, 12,000 pairs at full-scale residual with unequal pattern counts, '
      'then 33,200 pairs of correlated noise'),
     ('core_reset', run_core_reset, 808,
-     'core reset in mid-sector and after a long idle, APB during and after it, a gate that rises '
-     'during a reset, core resets that cut profile writes, an APB reset that cuts a map read '
-     'stalled behind the east drain and the detector'),
+     'core reset in mid-sector and after a long idle, APB during and in the first cycle after it, '
+     'a gate that rises during a reset, core resets that cut profile writes and PROFILE_COMMIT, '
+     'map reads with a wait bound while the east drain and the detector want the map, and an APB '
+     'reset that cuts one'),
     ('apb_reset', run_apb_reset, 909,
-     'aborted APB write and read while a sector runs, apb_irq after an APB reset'),
+     'aborted APB write and read while a sector runs, an access in the first cycle after an APB '
+     'reset, apb_irq after an APB reset'),
     ('sram_meet', run_sram_meet, 1010,
      'APB and the function meeting on every SRAM, narrow writes, a statistics write during loads'),
     ('regs', run_regs, 1111,
@@ -1599,8 +1686,8 @@ def check_reset_cut(case, model):
         raise CaseError('core_reset: only %d records wait for rec_ready' % len(written))
     cuts = dict(case.notes)['cuts']
     resets = [cycle for cycle, text in model.log if text == 'core reset' and cycle >= cuts]
-    if len(resets) != 13:
-        raise CaseError('core_reset: %d core resets in the cut part, not 13' % len(resets))
+    if len(resets) != 17:
+        raise CaseError('core_reset: %d core resets in the cut part, not 17' % len(resets))
 
 
 def check_sram_meet(case, model):
@@ -1718,6 +1805,17 @@ only if every checked value and every record is the same in all of these runs. M
 contents that a run never writes are random in gate-level runs, so the model tracks them as
 unknown and no check reads them.
 
+Three checks rest on the bench rather than on the model. A read whose parameter is not zero and
+that has no second value fails when its access phase lasts more than that many ``apb_pclk``
+edges, counting the edge with ``apb_pready``. On an idle map a map read takes 5 edges. The map
+may hold a read off for up to 3 core cycles (3.3 ns), which is less than one 5 ns ``apb_pclk``
+period, so the ack can move past at most one more APB edge and map reads are given a bound of 6.
+Reads with two values between two ``GROUP`` commands (opcode 0x0A, parameter 1 and then 0) must
+all return their first value or all their second, so a profile that a core reset cuts is checked
+whole. An APB reset with bit 31 of its parameter set starts the next access in the first
+``apb_pclk`` cycle after ``apb_presetn`` rises. Statistics and profile accesses carry no wait
+bound.
+
 One check counts ``apb_pclk`` edges instead. In ``apb_reset`` the interrupt is pending when the
 APB side is reset, and ``apb_irq`` must still be low at the third falling edge after
 ``apb_presetn`` rises and high at the fourth. Two of these edges belong to the APB reset
@@ -1735,6 +1833,9 @@ synchronizer and two to the interrupt synchronizer.
 """
 
 
+CHECKS_HEADING = 'Inputs for the project\'s own checks'
+
+
 def generate(names, output):
     summary = []
     for name, function, seed, description in RUNS:
@@ -1750,8 +1851,17 @@ def generate(names, output):
         print('%-15s %6d cycles %4d commands %5d records' % ((name,) + summary[-1][2:]))
     if not names:
         rows = ''.join('   * - ``%s``\n     - %s\n     - %d\n     - %d\n     - %d\n' % row for row in summary)
-        with open(os.path.join(output, 'README.rst'), 'w') as handle:
-            handle.write(README.format(rows=rows))
+        path = os.path.join(output, 'README.rst')
+        # The inputs of the project's own checks are described by hand after the run table
+        kept = ''
+        if os.path.exists(path):
+            with open(path) as handle:
+                text = handle.read()
+            start = text.find(CHECKS_HEADING)
+            if start >= 0:
+                kept = '\n' + text[start:]
+        with open(path, 'w') as handle:
+            handle.write(README.format(rows=rows) + kept)
     return summary
 
 

@@ -83,6 +83,7 @@ OP_SAMPLES = 0x06
 OP_IRQ = 0x07
 OP_MARK = 0x08
 OP_END = 0x09
+OP_GROUP = 0x0A
 
 FLAG_ERROR = 1 << 0
 FLAG_EITHER = 1 << 1
@@ -495,6 +496,7 @@ class Model:
         self.sectors = []
         self.merges = []
         self.uncertain = {}
+        self.lost_stage = None
         self.reset_core(0)
 
         self.apb_index = 0
@@ -520,6 +522,9 @@ class Model:
         self.record_ring = 0
         self.capture_ptr = 0
         self.ring_ptr = 0
+        # A commit that the reset may have cut can still find the stage's last contents here
+        if getattr(self, 'stage', None) is not None:
+            self.lost_stage = self.stage
         self.stage = None
         self.counting = False
         self.post_count = 0
@@ -985,6 +990,7 @@ class Model:
         if self.stage is not None and self.stage[0] != zone:
             self.flush_stage()
         if self.stage is None:
+            self.lost_stage = None
             value = 0
             known = 0
             for index in range(3):
@@ -1024,7 +1030,7 @@ class Model:
                 self.apb_earliest = max(self.apb_earliest, command.param + self.apb_delay)
                 self.apb_index += 1
                 continue
-            if command.op in (OP_MARK, OP_END, OP_APB_RESET):
+            if command.op in (OP_MARK, OP_END, OP_APB_RESET, OP_GROUP):
                 self.marks[self.apb_index] = max(cycle, self.apb_earliest)
                 self.apb_index += 1
                 continue
@@ -1040,7 +1046,10 @@ class Model:
             if not reset and command.op in (OP_READ, OP_WRITE) and self.must_wait(cycle, command):
                 return
             if command.op == OP_WRITE:
-                if command.flags & FLAG_UNCHECKED:
+                if command.flags & FLAG_UNCHECKED and command.address & 0xFFFC == PROFILE_COMMIT:
+                    self.cut_commit(cycle)
+                    self.responses[index] = Response(cycle, known=0)
+                elif command.flags & FLAG_UNCHECKED:
                     self.abort_write(cycle, command)
                     self.responses[index] = Response(cycle, known=0)
                 elif reset:
@@ -1076,6 +1085,24 @@ class Model:
                 raise ModelError('unknown APB opcode %#x' % command.op)
             self.apb_index += 1
             return
+
+    # A core reset that cuts PROFILE_COMMIT leaves the memories with the whole old or the whole new
+    # profile, so every word of the staged zone reads either, and the stage is gone.
+    def cut_commit(self, cycle):
+        stage = self.stage if self.stage is not None else self.lost_stage
+        self.lost_stage = None
+        if stage is None:
+            raise ModelError('a cut PROFILE_COMMIT with nothing staged')
+        zone, value, known = stage
+        for index in range(3):
+            for half in range(2):
+                shift = 64 * index + 32 * half
+                if (known >> shift) & 0xFFFFFFFF != 0xFFFFFFFF:
+                    raise ModelError('a cut PROFILE_COMMIT of a partly staged word')
+                address = PROFILE_BASE + 0x800 * index + 8 * zone + 4 * half
+                self.uncertain[address] = (value >> shift) & 0xFFFFFFFF
+        self.stage = None
+        self.clear_profile(cycle)
 
     # An aborted write may or may not land, so a read of its word has two answers. So may a write
     # that a core reset cuts, whether the reset comes before, during or after it.

@@ -28,6 +28,7 @@ module edenton_mds_tb;
   localparam logic [7:0] OP_IRQ = 8'h07;
   localparam logic [7:0] OP_MARK = 8'h08;
   localparam logic [7:0] OP_END = 8'h09;
+  localparam logic [7:0] OP_GROUP = 8'h0A;
 
   localparam logic [15:0] SECTOR_SAMPLES = 16'h0028;
 
@@ -80,6 +81,9 @@ module edenton_mds_tb;
   logic [2:0] reset_history = '0;               // core_rst_n low at the last three edges, newest in bit 0
   bit hold_pending = 1'b0;
   logic [63:0] held_data = '0;
+  bit setup_at_once = 1'b0;                     // next access starts on the edge apb_presetn rises
+  bit group_open = 1'b0;
+  int group_side = -1;                          // side taken by the group's either reads, -1 for none yet
 
   // REPORTING
   // A process runs on after $finish until it waits, so the caller is parked
@@ -263,7 +267,10 @@ module edenton_mds_tb;
 
   task automatic apb_setup(input bit write, input logic [15:0] address, input logic [31:0] data,
                            input logic [3:0] strobe);
-    @(negedge apb_pclk);
+    if (setup_at_once)
+      setup_at_once = 1'b0;
+    else
+      @(negedge apb_pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -275,8 +282,8 @@ module edenton_mds_tb;
 
   task automatic apb_transfer(input int index, input bit write, input logic [15:0] address,
                               input logic [31:0] data, input logic [3:0] strobe,
-                              output logic [31:0] read_data, output logic error_response);
-    int unsigned wait_cycles;
+                              output logic [31:0] read_data, output logic error_response,
+                              output int unsigned wait_cycles);
     apb_setup(write, address, data, strobe);
     @(negedge apb_pclk);
     apb_penable = 1'b1;
@@ -331,7 +338,8 @@ module edenton_mds_tb;
 
   task automatic read_word(input int index, input logic [15:0] address, output logic [31:0] value);
     logic error_response;
-    apb_transfer(index, 1'b0, address, '0, '0, value, error_response);
+    int unsigned wait_cycles;
+    apb_transfer(index, 1'b0, address, '0, '0, value, error_response, wait_cycles);
     if (error_response)
       fail($sformatf("apb command %0d: read of 0x%04h returned pslverr", index, address));
   endtask
@@ -349,7 +357,10 @@ module edenton_mds_tb;
     logic [31:0] high_word;
     logic error_response;
     logic [15:0] latency;
+    int unsigned wait_cycles;
     bit match;
+    bit first_side;
+    bit second_side;
 
     command = apb_list[index][127:0];
     opcode = command[127:120];
@@ -359,6 +370,12 @@ module edenton_mds_tb;
     data = command[95:64];
     mask = command[63:32];
     param = command[31:0];
+
+    // Only an access can start on the edge apb_presetn rises
+    if (opcode != OP_READ && opcode != OP_WRITE)
+      setup_at_once = 1'b0;
+    else if (setup_at_once && flags[2])
+      fatal($sformatf("apb command %0d: an aborted access can't start as an APB reset ends", index));
 
     case (opcode)
       OP_WAIT: begin
@@ -371,23 +388,40 @@ module edenton_mds_tb;
 
       OP_WRITE: begin
         if (flags[2]) begin
-          apb_abort(index, 1'b1, address, data, strobe, param);
+          apb_abort(index, 1'b1, address, data, strobe, param[15:0]);
+          setup_at_once = param[31];
         end else begin
-          apb_transfer(index, 1'b1, address, data, strobe, read_data, error_response);
+          apb_transfer(index, 1'b1, address, data, strobe, read_data, error_response, wait_cycles);
           check_response(index, "WRITE", address, flags, error_response);
         end
       end
 
       OP_READ: begin
         if (flags[2]) begin
-          apb_abort(index, 1'b0, address, '0, '0, param);
+          apb_abort(index, 1'b0, address, '0, '0, param[15:0]);
+          setup_at_once = param[31];
         end else begin
-          apb_transfer(index, 1'b0, address, '0, '0, read_data, error_response);
+          apb_transfer(index, 1'b0, address, '0, '0, read_data, error_response, wait_cycles);
           check_response(index, "READ", address, flags, error_response);
+
+          // Without the either flag the parameter bounds the wait
+          if (!flags[1] && param != 0 && wait_cycles > param)
+            fail($sformatf("apb command %0d (READ 0x%04h): %0d wait cycles, at most %0d allowed",
+                           index, address, wait_cycles, param));
+
           if (!(flags[3] && error_response)) begin
-            match = (read_data & mask) == (data & mask);
-            if (flags[1])
-              match |= (read_data & mask) == (param & mask);
+            first_side = (read_data & mask) == (data & mask);
+            second_side = flags[1] && (read_data & mask) == (param & mask);
+            match = first_side || second_side;
+
+            // An either read in a group must take the side of the group's earlier reads
+            if (group_open && flags[1] && first_side != second_side) begin
+              if (group_side < 0)
+                group_side = second_side;
+              else if (group_side != int'(second_side))
+                fail($sformatf("apb command %0d (READ 0x%04h): 0x%08h is value %0d of two, earlier reads of its group gave value %0d",
+                               index, address, read_data, second_side + 1, group_side + 1));
+            end
             if (!match) begin
               if (flags[1])
                 fail($sformatf("apb command %0d (READ 0x%04h): expected 0x%08h or 0x%08h under mask 0x%08h, seen 0x%08h",
@@ -402,7 +436,8 @@ module edenton_mds_tb;
 
       OP_APB_RESET: begin
         @(negedge apb_pclk);
-        hold_apb_reset(index, param);
+        hold_apb_reset(index, param[15:0]);
+        setup_at_once = param[31];
       end
 
       OP_LATENCY: begin
@@ -439,6 +474,11 @@ module edenton_mds_tb;
           4: $display("FIGURE load_end_ns %0d", $time);
           default: fail($sformatf("apb command %0d: unknown MARK %0d", index, param));
         endcase
+      end
+
+      OP_GROUP: begin
+        group_open = param[0];
+        group_side = -1;
       end
 
       OP_END: begin
