@@ -15,6 +15,9 @@ ACCESS_CYCLES = 80
 # A map read on an idle map sees apb_pready after 5 edges of its access phase. The map may hold it
 # off for 3 core cycles (3.3 ns), less than one apb_pclk period, so it may take one edge more.
 MAP_READ_WAIT = 6
+# A read that a core reset meets ends with an error or its data once the APB side has seen the
+# reset, which takes a few apb_pclk cycles. 20 edges (100 ns) leaves room for both synchronizers.
+RESET_READ_WAIT = 20
 MARGIN = 60
 STAGE_FLIP = (1 << 192) - 1
 MERGE_BUDGET = 80
@@ -1539,10 +1542,30 @@ def run_profile_commit(case):
     case.finish()
 
 
+# Core resets of the shortest length, 4 cycles, each falling while a register read is in flight.
+# Nine core cycles last almost exactly two apb_pclk periods, so the nine resets fall in nine
+# consecutive core cycles modulo 9 and meet apb_pclk at nine phases 0.56 ns apart.
+SHORT_RESETS = 9
+
+
+def short_resets(case):
+    for attempt in range(SHORT_RESETS):
+        start = case.now
+        case.read(mds.ID, at=start, or_error=True, expect=mds.ID_VALUE, wait_bound=RESET_READ_WAIT)
+        case.idle(3 + (attempt - start - 3) % SHORT_RESETS)
+        case.core_reset(4)
+        case.idle(300)
+    case.core_reset(8)
+    case.idle(300)
+    case.read(mds.ID, expect=mds.ID_VALUE, at=case.now)
+
+
 def run_core_reset(case):
     reset_in_sector(case)
     case.idle_until(max(case.now, case.cursor) + 400)
     resets_that_cut(case)
+    case.idle_until(max(case.now, case.cursor) + 400)
+    short_resets(case)
     case.finish()
 
 
@@ -1568,8 +1591,9 @@ RUNS = [
     ('core_reset', run_core_reset, 808,
      'core reset in mid-sector and after a long idle, APB during and in the first cycle after it, '
      'a gate that rises during a reset, core resets that cut profile writes and PROFILE_COMMIT, '
-     'map reads with a wait bound while the east drain and the detector want the map, and an APB '
-     'reset that cuts one'),
+     'map reads with a wait bound while the east drain and the detector want the map, an APB '
+     'reset that cuts one, and 4-cycle core resets against a register read at nine phases of '
+     'apb_pclk'),
     ('apb_reset', run_apb_reset, 909,
      'aborted APB write and read while a sector runs, an access in the first cycle after an APB '
      'reset, apb_irq after an APB reset'),
@@ -1686,8 +1710,8 @@ def check_reset_cut(case, model):
         raise CaseError('core_reset: only %d records wait for rec_ready' % len(written))
     cuts = dict(case.notes)['cuts']
     resets = [cycle for cycle, text in model.log if text == 'core reset' and cycle >= cuts]
-    if len(resets) != 17:
-        raise CaseError('core_reset: %d core resets in the cut part, not 17' % len(resets))
+    if len(resets) != 18 + SHORT_RESETS:
+        raise CaseError('core_reset: %d core resets in the cut part, not %d' % (len(resets), 18 + SHORT_RESETS))
 
 
 def check_sram_meet(case, model):
@@ -1810,6 +1834,8 @@ that has no second value fails when its access phase lasts more than that many `
 edges, counting the edge with ``apb_pready``. On an idle map a map read takes 5 edges. The map
 may hold a read off for up to 3 core cycles (3.3 ns), which is less than one 5 ns ``apb_pclk``
 period, so the ack can move past at most one more APB edge and map reads are given a bound of 6.
+A register read that a core reset meets is given 20 edges, since it must end once the APB side
+has seen the reset.
 Reads with two values between two ``GROUP`` commands (opcode 0x0A, parameter 1 and then 0) must
 all return their first value or all their second, so a profile that a core reset cuts is checked
 whole. An APB reset with bit 31 of its parameter set starts the next access in the first
