@@ -179,6 +179,8 @@ module edenton_mds #(
   logic         map_clk_en;
   logic         capture_clk_en;
   logic         csr_clk_en;
+  logic         rst_notice;     // core reset as the APB side sees it
+  logic [2:0]   rst_notice_hold;
 
   // RESETS
   mds_reset_sync u_core_reset_sync (
@@ -186,6 +188,21 @@ module edenton_mds #(
     .rst_n_in (core_rst_n),
     .rst_out  (rst)
   );
+
+  // A 4-cycle core reset lasts 4.4 ns, less than one apb_pclk period, so the APB side could miss
+  // it and wait for an access that the reset cancelled. Its notice is held 7 cycles longer, which
+  // spans two apb_pclk edges.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      rst_notice_hold <= '1;
+      rst_notice <= 1'b1;
+    end else begin
+      if (rst_notice_hold != '0) begin
+        rst_notice_hold <= rst_notice_hold - 3'd1;
+      end
+      rst_notice <= rst_notice_hold != '0;
+    end
+  end
 
   mds_reset_sync u_apb_reset_sync (
     .clk      (apb_pclk),
@@ -523,7 +540,7 @@ module edenton_mds #(
     .core_idle (core_idle),
     .ack_rdata (ack_rdata),
     .ack_err   (ack_err),
-    .core_rst  (rst),
+    .core_rst  (rst_notice),
     .core_irq  (csr_irq)
   );
 

@@ -58,7 +58,7 @@ reason = "acknowledge, idle and interrupt levels from the core to the APB side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.q"]
+from = ["rst_notice"]
 reason = "core reset state, so the APB side answers at once while the core is in reset"
 
 [[crossing]]
