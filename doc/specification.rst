@@ -334,7 +334,9 @@ The product line's yield rules tighten the kit's rules, and our own scripts appl
 
 - every fourth M6 and M7 track, counted from the die origin, is reserved for the chip's feedthroughs, so it is removed from the track grid and blocked, and no block shape lies on it,
 - every cell with five or more signal pins (every SDFH, full adders, AOI22 and the like) has one placement site of padding on each side,
-- core clock nets from the root down to the last buffer level route on M6 and M7 only, with a double-spacing rule, and only the leaf nets to the flops use lower layers. A double width (0.064 um) is not a legal M6 or M7 width in the technology LEF, whose next width is 0.160 um, and the router marked it at every via (rect-only), so the rule keeps the layer's own width.
+- core clock nets from the root down to the last buffer level (the trunk) route on M6 and M7 only. Below M6 a trunk net may have only its via stacks and their landing pads within 1 um of one of its pins, and only the leaf nets to the flops use lower layers.
+
+The trunk keeps double spacing to its neighbours at the layers' own width. The rule asks for the layers only, and a double width was our plan's choice, which the technology does not offer: the width table of M6 and M7 goes from 0.032 um to 0.160 um, and a 0.064 um wire was marked at every via (rect-only) in the first routed run. The trunks are routed before every other net, alone, with M2 to M5 blocked outside windows of 0.3 um around their pins, and the rest then routes around them. A net that still strays into another trunk net's window, such as that of the next buffer's output pin, is routed again with only its own windows open.
 
 The rule report measures all three.
 

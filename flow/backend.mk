@@ -1,10 +1,10 @@
-FINAL_STAGE ?= 15_eco
+FINAL_STAGE ?= 14_eco
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast
 export QT_QPA_PLATFORM := offscreen
 PLATFORM_LIST = $(shell echo 'source flow/config.tcl; puts $(1)' | tclsh)
 
-.PHONY: stitch cts grt route final gds views eco
+.PHONY: stitch cts grt trunk route final gds views eco
 
 # BACK-END STAGES
 $(BUILD)/stamp/9_stitch: $(BUILD)/stamp/8_place FORCE
@@ -13,7 +13,9 @@ $(BUILD)/stamp/10_cts: $(BUILD)/stamp/9_stitch FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/timing_setup.tcl flow/padding.tcl constraints/func.sdc
 $(BUILD)/stamp/11_grt: $(BUILD)/stamp/10_cts FORCE
 	@$(STAMP) $@ $< flow/grt.tcl
-$(BUILD)/stamp/12_route: $(BUILD)/stamp/11_grt FORCE
+$(BUILD)/stamp/11_trunk: $(BUILD)/stamp/11_grt FORCE
+	@$(STAMP) $@ $< flow/trunk.py
+$(BUILD)/stamp/12_route: $(BUILD)/stamp/11_trunk FORCE
 	@$(STAMP) $@ $< flow/drt.tcl
 $(BUILD)/stamp/13_final: $(BUILD)/stamp/12_route FORCE
 	@$(STAMP) $@ $< flow/finish.tcl
@@ -29,7 +31,11 @@ $(BUILD)/10_cts.odb: $(BUILD)/stamp/10_cts | $(BUILD)/9_stitch.odb
 $(BUILD)/11_grt.odb: $(BUILD)/stamp/11_grt | $(BUILD)/10_cts.odb
 	FLOW_SDC=constraints/func.sdc $(OPENROAD) -log $(LOGS)/11_grt.log flow/grt.tcl > /dev/null
 
-$(BUILD)/12_route.odb: $(BUILD)/stamp/12_route | $(BUILD)/11_grt.odb
+$(BUILD)/11_trunk.odb: $(BUILD)/stamp/11_trunk | $(BUILD)/11_grt.odb
+	$(ODB_SCRIPT) flow/trunk.py $(BUILD)/11_grt.odb $@ > $(LOGS)/11_trunk.log 2>&1 || (tail $(LOGS)/11_trunk.log; false)
+	@grep "^trunk:" $(LOGS)/11_trunk.log
+
+$(BUILD)/12_route.odb: $(BUILD)/stamp/12_route | $(BUILD)/11_trunk.odb
 	FLOW_SDC=constraints/func.sdc $(OPENROAD) -log $(LOGS)/12_route.log flow/drt.tcl > /dev/null
 	@grep "^drt:" $(LOGS)/12_route.log
 
@@ -58,8 +64,9 @@ $(BUILD)/15_eco.odb: $(BUILD)/14_eco.odb $(BUILD)/14_eco.spef flow/eco.tcl
 	@grep "^eco:" $(LOGS)/15_eco.log
 
 # FINAL DATABASE
-# Sign-off reads final.odb and final.gds. They follow FINAL_STAGE, the second ECO round's database
-# unless told otherwise ('make gds views FINAL_STAGE=13_final' hands off the routed one).
+# Sign-off reads final.odb and final.gds. They follow FINAL_STAGE, the first ECO round's database
+# unless told otherwise. The APB access path that once needed a second round is now registered
+# beside its SRAMs, and 'make gds views FINAL_STAGE=15_eco' hands off a second round's database.
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb
 	ln -sf $(FINAL_STAGE).odb $@
 $(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb
@@ -98,12 +105,17 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 $(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_STAGE=$* openroad -no_init -no_splash -gui -log $(LOGS)/image_$*.log flow/image.tcl > /dev/null 2>&1 < /dev/null
 
+# The core clock trunk alone, over the macros.
+$(BUILD)/%_trunk.jpg: $(BUILD)/%.odb flow/trunk_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=$* openroad -no_init -no_splash -gui -log $(LOGS)/trunk_image_$*.log flow/trunk_image.tcl > /dev/null 2>&1 < /dev/null
+
 # TARGETS
 stitch: $(BUILD)/9_stitch.odb
 cts: $(BUILD)/10_cts.odb
 grt: $(BUILD)/11_grt.odb
+trunk: $(BUILD)/11_trunk.odb
 route: $(BUILD)/12_route.odb
-final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/$(FINAL_STAGE).png
+final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/$(FINAL_STAGE).png $(BUILD)/$(FINAL_STAGE)_trunk.jpg
 gds: $(BUILD)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_func_$(corner).summary.rpt \
   $(VIEWS)/timing_shift_$(corner).summary.rpt $(VIEWS)/edenton_mds_$(corner).lib) \

@@ -4,28 +4,15 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-read_db $build/11_grt.odb
+read_db $build/11_trunk.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/timing_setup.tcl
 
-# FILL
-# Decap cells carry M1 shapes beside their rails, so every row is filled before routing, where
-# the router sees them. The plain fillers close the gaps that no decap fits, and each threshold
-# flavour takes fill of its own implant.
-set fill_masters {}
-foreach vt $vt_flavors {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_[string map {VT ""} $vt]
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement
-
 # DETAILED ROUTE
-# The reserved M6 and M7 tracks are off the track grid and under obstructions, so the router
-# never uses them. The last few markers cost the router an hour of iterations in earlier runs
-# (runs/routing.rst), so it stops at 30 and the ECO stage's route takes what is left.
+# The trunk nets are already routed and keep their wires. The reserved M6 and M7 tracks are off
+# the track grid and under obstructions, so the router never uses them. The last few markers
+# cost the router an hour of iterations in earlier runs (runs/routing.rst), so it stops at 30
+# and the ECO stage's route takes what is left.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log \
   -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
 puts "drt: [detailed_route_num_drvs] violations after detailed route"

@@ -4,7 +4,7 @@ Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes t
 
 ![Routed design, signal and clock wires over the ten SRAMs](runs/route.jpg)
 
-The block is **signed off**: `signoff run signoff/edenton_mds.toml` gave SIGNOFF PASS on the third routed run, from a clean checkout (record in `runs/signoff_third.rst`, with the way it ran). Two of our own targets are missed and stand in `signoff/pending`: the core clock trunk leaves M6 and M7 in 507 short shapes (65 um of wire), and the trunk rule doubles the spacing but not the width, which the technology does not allow at 0.064 um. The table gives each target with its figure and the run that made it; "run 3" is the third routed run.
+This commit is **release 1.0**. Its `make signoff` from a clean checkout, left on this commit to the end, is recorded in `runs/signoff_release.rst`, and the block counts as signed off only when such a run passes sign-off and every one of our own checks. The third routed run, whose figures the table below still gives, passed sign-off but was not such a run: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`). Since then the APB access into the statistics and profile SRAMs is registered beside them, a short core reset is always seen by the APB side, the clock trunk is routed before every other net with M2 to M5 blocked outside its pin windows, and the flow ends after one ECO round.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,6 +43,7 @@ The RTL was frozen at commit 5c17af2 (`PATTERN_BITS` = 2). The outline follows f
 | The capture SRAMs are two rings that swap when an event completes, with `HOLD` for reads | review R12: a frozen ring missed every later event |
 | The map's east fetch and APB reads take turns | a bench run of the review: an APB map read waited for a whole sector |
 | APB access into the statistics and profile SRAMs registered beside them | timing report: `u_csr.addr[13]` into `u_stats` `wd_in` missed setup by 31.9 ps at SS before ECO |
+| The core's reset is shown to the APB side 8 cycles longer | bench run `core_reset`: a 4-cycle core reset, shorter than an `apb_pclk` period, fell between two `apb_pclk` edges, and a read that it cancelled never ended |
 
 After these changes synthesis gives 65,441 cells (7,328 um2), so the frozen core starts at 51.5%.
 
@@ -73,4 +74,4 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
 It runs the model's tests, `signoff run signoff/edenton_mds.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and our floorplan, scan and four-state checks.
 
-`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global and detailed routing, and two scripted ECO rounds on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks. Misses that sign-off does not judge stand in `signoff/pending` with their figures. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
+`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global and detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks. Misses that sign-off does not judge stand in `signoff/pending` with their figures. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
