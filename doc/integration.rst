@@ -130,7 +130,7 @@ Resets
      - The other domain
    * - ``core_rst_n``
      - Every core register returns to its reset value. The defect map is empty, the capture is neither armed nor frozen and ``HOLD`` is 0, the profile is not valid and its stage is empty, ``rec_valid`` is low and samples are ignored. The contents of the SRAMs are kept. After the rise, a sector begins only once ``smp_gate`` has been seen low.
-     - APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core. The APB side sees the end of the reset within 3 ``apb_pclk`` cycles, and later accesses complete normally.
+     - APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core. The core holds the notice of its reset 8 cycles past the reset's end, so even a 4-cycle reset is seen by the APB side, which then sees the end within 5 ``apb_pclk`` cycles. Later accesses complete normally.
    * - ``apb_presetn``
      - The APB side returns to idle, and ``apb_pready`` and ``apb_irq`` are low.
      - The core finishes any access that it has already seen, drops its acknowledge and carries on with the sector. A write cut short this way has either taken effect or not. After the rise, the first access may wait until the core has dropped its acknowledge.
@@ -140,28 +140,7 @@ The tester holds both resets inactive while the chains shift.
 Port timing
 -----------
 
-The budgets are counted from the mean clock arrival at the block's registers, as the block's SDC states through ``at_mean_arrival``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Budget outside the block
-   * - west
-     - ``smp_*``, ``core_rst_n``
-     - 500 ps input delay (min 50 ps)
-   * - east
-     - ``rec_data``, ``rec_valid``, ``rec_ready``
-     - 560 ps output and input delay (min 0 and 50 ps)
-   * - south
-     - ``apb_*``
-     - 2.2 ns input and output delay
-   * - south
-     - ``scan_*``
-     - 2.0 ns in ``shift``, and at rest in ``func``
-
-Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 4 fF load.
+The budgets in the pin table are counted from the mean clock arrival at the block's registers. Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 4 fF load.
 
 How the budgets count from the mean clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
