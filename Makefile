@@ -236,10 +236,12 @@ check-handoff-case:
 # SIGN-OFF
 # Everything from the checkout to GDS and views, then the sign-off command with our own checks
 # beside it. Make runs a recipe line that holds $(MAKE) even under -n, so the sign-off and the
-# checks run from a script of their own, and a dry run only prints it.
+# checks run from a script of their own, and a dry run only prints it. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) final gds views
-	flow/signoff.sh $(BUILD) $(THREADS)
+	flow/signoff.sh $(BUILD) $(THREADS) $(SIGNOFF_ARGS)
 
 # HAND-OFF
 # One folder for the chip team, built from the final database, its views and the last sign-off run.
