@@ -1468,6 +1468,10 @@ def rewrite_across_zone_change(case):
 # RUN 12: STATISTICS FOLLOWED ACROSS MERGES
 SPARE_ZONE = 0x5E
 WRITE_LEAD = 10
+ENABLE_LEAD = 50        # core cycles from the WAIT to the fall
+ENABLE_HOLD = 8         # apb_pclk cycles of APB reset
+CUT_LEAD = 11           # core cycles from the WAIT to the drain end
+CUT_DATA = 0x00A55A00
 
 
 def run_stats_follow(case):
@@ -1531,6 +1535,26 @@ def run_stats_follow(case):
     for index, rise in enumerate(periodic_rises):
         case.read(stats_address(SPARE_ZONE, 1, index), expect=rise)
     case.notes.append(('periodic', (periodic, periodic_rises)))
+
+    # A statistics write cut by a merge between its read and its write
+    case.write(mds.CTRL, 0x1, at=max(case.cursor, case.now))
+    case.settle(zone=zone.number)
+    case.idle(mds.ZONE_AGE + mds.LOAD_CYCLES)
+    rise, fall = case.sector(sector_data(case, zone, 400, scale=1.5), zone.number)
+    case.idle(mds.DRAIN_CYCLES + MERGE_BUDGET)
+
+    # STATS_EN is set in the drain, so STATS_BUSY stays low until the merge starts and the RTL lets
+    # the write through. The APB reset delays the enabling write in the bench only. Every model
+    # placement of it is then ahead of the drain end, and the RTL takes it after the fall.
+    case.apb_reset(ENABLE_HOLD, at=fall - ENABLE_LEAD)
+    case.write(mds.CTRL, 0x3, budget=20)
+
+    # The written bytes lie in fields 6 and 7, which the merge keeps, so the row is the same
+    # whichever side of the merge the write lands on.
+    case.write(stats_address(zone.number, 0, 3), CUT_DATA, strobe=0x6,
+               at=fall + mds.DRAIN_CYCLES - CUT_LEAD)
+    case.read_stats(zone.number, at=fall + mds.DRAIN_CYCLES + MERGE_BUDGET)
+    case.notes.append(('cut', (zone, fall)))
     case.finish()
 
 
@@ -1604,7 +1628,8 @@ RUNS = [
      'dropped count past 2,048'),
     ('stats_follow', run_stats_follow, 1212,
      'one window judged before and after merges raise its variance, alternating data that leaves '
-     'two patterns without hits over four merges, a statistics write in a rise cycle'),
+     'two patterns without hits over four merges, a statistics write in a rise cycle, and one '
+     'that a merge cuts between its read and its write'),
 ]
 
 
@@ -1774,6 +1799,20 @@ def check_stats_follow(case, model):
                 raise CaseError('stats_follow: row %d pattern %d is %#x, written %#x' %
                                 (row, p, fields[p], periodic.stats_rows[row][p]))
 
+    zone, fall = dict(case.notes)['cut']
+    merge_cycle = fall + mds.DRAIN_CYCLES
+    for variant in case.models:
+        if not any(cycle == merge_cycle and number == zone.number for cycle, number, _, _ in variant.merges):
+            raise CaseError('stats_follow: the sector ending at %d is not merged in every model run' % fall)
+    rows_before = [before for cycle, _, before, _ in model.merges if cycle == merge_cycle][0]
+    before = rows_before[0][0]
+    final = model.stats[0].value[zone.number]
+    moved = [p for p in range(1 << mds.PATTERN_BITS) if ((final ^ before) >> (16 * p)) & 0xFFFF]
+    if not moved:
+        raise CaseError('stats_follow: the merge that cuts the write leaves the variance row as it was')
+    if (final >> 96) & 0x00FFFF00 != CUT_DATA:
+        raise CaseError('stats_follow: the cut write is missing from the variance row %#x' % final)
+
 
 SCENARIO_CHECKS = {
     'workload': check_workload,
@@ -1846,6 +1885,11 @@ One check counts ``apb_pclk`` edges instead. In ``apb_reset`` the interrupt is p
 APB side is reset, and ``apb_irq`` must still be low at the third falling edge after
 ``apb_presetn`` rises and high at the fourth. Two of these edges belong to the APB reset
 synchronizer and two to the interrupt synchronizer.
+
+In ``stats_follow`` one statistics write is timed so that the RTL loses its write cycle to a merge
+that starts in it. The bench's clock phases are fixed, so this repeats in every run, but the model
+cannot see it. The model places the write on both sides of the merge, and its bytes lie in fields
+that the merge keeps, so the row read back is the same in all of its runs.
 
 .. list-table::
    :header-rows: 1
