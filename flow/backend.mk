@@ -10,7 +10,7 @@ PLATFORM_LIST = $(shell echo 'source flow/config.tcl; puts $(1)' | tclsh)
 $(BUILD)/stamp/9_stitch: $(BUILD)/stamp/8_place FORCE
 	@$(STAMP) $@ $< flow/stitch.py
 $(BUILD)/stamp/10_cts: $(BUILD)/stamp/9_stitch FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/timing_setup.tcl flow/padding.tcl constraints/func.sdc
+	@$(STAMP) $@ $< flow/cts.tcl flow/clock_leaves.tcl flow/timing_setup.tcl flow/padding.tcl constraints/func.sdc
 $(BUILD)/stamp/11_grt: $(BUILD)/stamp/10_cts FORCE
 	@$(STAMP) $@ $< flow/grt.tcl
 $(BUILD)/stamp/11_trunk: $(BUILD)/stamp/11_grt FORCE
@@ -49,7 +49,7 @@ $(BUILD)/13_final.spef: $(BUILD)/13_final.odb flow/extract.tcl
 	FLOW_STAGE=13_final $(OPENROAD) -log $(LOGS)/13_extract.log flow/extract.tcl > /dev/null
 	@grep "^extract:" $(LOGS)/13_extract.log
 
-$(BUILD)/14_eco.odb: $(BUILD)/13_final.odb $(BUILD)/13_final.spef flow/eco.tcl
+$(BUILD)/14_eco.odb: $(BUILD)/13_final.odb $(BUILD)/13_final.spef flow/eco.tcl flow/clock_leaves.tcl
 	FLOW_SDC=constraints/func.sdc FLOW_ECO_FROM=13_final FLOW_ECO_TO=14_eco \
 	  $(OPENROAD) -log $(LOGS)/14_eco.log flow/eco.tcl > /dev/null
 	@grep "^eco:" $(LOGS)/14_eco.log

@@ -180,6 +180,15 @@ foreach entry $sram_clocks {
     [get_full_name $clock_pin] $start $added [get_property $clock_pin arrival_max_rise] $target [llength $arrivals]]
 }
 
+# CLOCK LEAF SLEW
+# Sign-off holds clock pins to 60 ps at TT. On estimated wires at SS a csr_clk leaf of 13 flops,
+# 52 um long beside the profile SRAMs, had 83 ps and a map_clk leaf 68 ps, and both exceeded 70 ps
+# on extracted wires, while the next leaf had 56 ps. Leaves over 60 ps here are split, before hold
+# repair, so the repair sees their new buffers.
+source [file dirname [info script]]/clock_leaves.tcl
+puts "cts: [split_clock_leaves 60.0 clkleaf_cts] clock nets over 60 ps split"
+estimate_parasitics -placement
+
 # TRUNK RULE
 # Core clock nets from the port down to the last buffer level route on M6 and M7 only, at double
 # spacing. The global router keeps clock nets that reach no register clock pin within the clock

@@ -103,47 +103,10 @@ foreach port [get_ports scan_out*] {
 puts "eco: $index scan outputs buffered"
 
 # CLOCK LEAF SLEW
-# A leaf net whose sinks lie far apart can pass the tree stage's estimates and then break the
-# clock slew limit on extracted wires (a 13-flop csr_clk leaf 52 um long had 88 ps at SS). The
-# sinks farther from the driver get a buffer of their own at their centre. SRAM clock pins are
-# left to their own delay buffers, which the tree stage balanced.
-set clock_slew_limit 70.0
-set leaf_nets [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    continue
-  }
-  if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
-    set net [get_nets -of_objects $pin]
-    dict set leaf_nets [get_full_name $net] $net
-  }
-}
-set index 0
-dict for {name net} $leaf_nets {
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
-  }
-  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-  set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $far {
-    lassign $sink distance x y pin
-    lappend loads $pin
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $location \
-    -buffer_name clkleaf_buf_$index -net_name clkleaf_net_$index
-  puts [format "eco: clock net %s split, %d of %d sinks on clkleaf_buf_%d" $name [llength $far] [llength $sinks] $index]
-  incr index
-}
-puts "eco: $index clock nets over $clock_slew_limit ps split"
+# The tree stage splits leaf nets on estimated wires. One that still breaks the limit on extracted
+# wires is split here, and its new buffer's wires are estimated only until the next extraction.
+source [file dirname [info script]]/clock_leaves.tcl
+puts "eco: [split_clock_leaves 70.0 clkleaf] clock nets over 70 ps split"
 
 # Extracted wires put a few long nets over the Liberty slew limit that the estimates had met.
 repair_design
