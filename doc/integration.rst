@@ -79,7 +79,7 @@ Clocks
 
 ``core_clk`` is the sample clock divided by two. The divider lies outside the block, so the chip delivers the divided clock at the ``core_clk`` pin, and the equalizer's samples must be launched from that clock or its phase at the boundary. ``apb_pclk`` is asynchronous to ``core_clk``. The block synchronizes everything that crosses, so the chip needs no relation between the two. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1.
 
-The insertion delays below are from the third run, measured by our clock report on its routed database as the latest rising arrival at each register clock pin at SS, with the SDC's derates. They will be replaced by the release run's figures.
+The insertion delays below are from the second release run (commit 6dd0c0f), measured by our clock report on its final database as the latest rising arrival at each register clock pin at SS, with the SDC's derates.
 
 .. list-table::
    :header-rows: 1
@@ -87,35 +87,35 @@ The insertion delays below are from the third run, measured by our clock report 
    * - Clock
      - Period
      - Registers
-     - Insertion at SS (third run)
-     - Mean at SS (third run)
+     - Insertion at SS
+     - Mean at SS
      - Latency to model at the ports
    * - ``core_clk``
      - 1,111 ps
-     - 4,610
-     - 259.5 to 323.9 ps
-     - 286.1 ps
-     - 286 ps
+     - 4,838
+     - 228.6 to 322.2 ps
+     - 284.9 ps
+     - 285 ps
    * - ``core_clk``, ``smp_*`` input registers
      -
      - 104
-     - 295.1 to 305.0 ps
-     - 300.7 ps
+     - 293.8 to 305.3 ps
+     - 297.4 ps
      -
    * - ``core_clk``, ``rec_*`` output registers
      -
      - 54
-     - 279.7 to 284.8 ps
-     - 281.7 ps
+     - 281.7 to 320.6 ps
+     - 293.5 ps
      -
    * - ``apb_pclk``
      - 5,000 ps
      - 99
-     - 87.6 to 97.9 ps
-     - 92.0 ps
-     - 92 ps
+     - 89.5 to 96.2 ps
+     - 92.8 ps
+     - 93 ps
 
-The port budgets are counted from the mean arrival at the block's registers, so the chip models each port as clocked that long after the edge at the block's clock pin. The registers next to the west ports are clocked 14.6 ps after the mean on average, and those next to the east ports 4.4 ps before it.
+The port budgets are counted from the mean arrival at the block's registers, so the chip models each port as clocked that long after the edge at the block's clock pin. The registers next to the west ports are clocked 12.5 ps after the mean on average, and those next to the east ports 8.6 ps after it.
 
 Resets
 ------
@@ -211,7 +211,7 @@ The block has one supply domain. VDD and VSS are its M9 straps, which run north 
      - x 3.640 to 147.000
      - 0 V
 
-Each strap spans y 1.071 to 241.929 um. The block's own static IR drop is 2.26% of VDD (15.8 mV) per rail in the third run, with every SRAM drawing 4 mW. That power is an estimate (see "Memories"), so the drop is an estimate too. Sign-off judged it against the full 3% (21 mV). At the chip level the drop of the chip grid adds to the block's, so the 3% is shared between the levels. The block's share is 2.26%, and if the chip keeps 3% for both together, its own grid may drop at most 0.74% (5.2 mV) up to the M9 straps.
+Each strap spans y 1.071 to 241.929 um. The block's own static IR drop is 2.26% of VDD (15.8 mV) per rail in both release runs, with every SRAM drawing 4 mW. That power is an estimate (see "Memories"), so the drop is an estimate too. Sign-off judged it against the full 3% (21 mV). At the chip level the drop of the chip grid adds to the block's, so the 3% is shared between the levels. The block's share is 2.26%, and if the chip keeps 3% for both together, its own grid may drop at most 0.74% (5.2 mV) up to the M9 straps.
 
 Reserved tracks
 ---------------
@@ -255,12 +255,17 @@ Scan is full, with nine chains. Every scan flop is an SDFHx1, and every flop of 
    * - Chains
      - Clock
      - Ports
-     - Flops (third run)
-     - scan_in to scan_out
-   * - 0 to 7
+     - Flops (release run)
+     - ``scan_in`` to ``scan_out``
+   * - 0, 2, 4, 6
      - ``core_clk``
-     - ``scan_in[7:0]`` to ``scan_out[7:0]``
-     - 575 each
+     - ``scan_in[0]`` to ``scan_out[0]``, and so on
+     - 604 each
+     - not inverted
+   * - 1, 3, 5, 7
+     - ``core_clk``
+     - ``scan_in[1]`` to ``scan_out[1]``, and so on
+     - 603 each
      - inverted
    * - 8
      - ``apb_pclk``
@@ -268,7 +273,7 @@ Scan is full, with nine chains. Every scan flop is an SDFHx1, and every flop of 
      - 99
      - inverted
 
-The SDFHx1 has only an inverted output (QN), and the stitching stage links each flop's QN to the next flop's scan input. A bit is therefore inverted at every flop that it leaves. The flop at position n from ``scan_in`` holds the ``scan_in`` bit inverted n - 1 times, and ``scan_out`` gives the last flop's bit inverted once more. Every chain has an odd length, so a bit shifted through a whole chain comes out inverted.
+The SDFHx1 has only an inverted output (QN), and the stitching stage links each flop's QN to the next flop's scan input. A bit is therefore inverted at every flop that it leaves. The flop at position n from ``scan_in`` holds the ``scan_in`` bit inverted n - 1 times, and ``scan_out`` gives the last flop's bit inverted once more, so a bit shifted through a chain of odd length comes out inverted and through one of even length does not.
 
 The stitching stage writes each chain, from ``scan_in`` to ``scan_out`` with its flops by instance name, into ``scan_chains.txt`` in the build folder (``build/flow/scan_chains.txt``). Chain lengths and order change with every run, so pattern generation must read that file from the release run.
 
@@ -308,7 +313,7 @@ The block contains ten SRAMs, placed as follows.
 The SRAM views limit what the block's figures mean:
 
 - The Liberty views are typical only. The block is timed with them at every corner, with a 10% cell derate instead of 5%, so a clock-to-output of 218 ps counts as 240 ps. Slack on paths into and out of the SRAMs at SS and FF rests on that derate.
-- The SRAM power does not come from the views. Sign-off counts every SRAM at 4 mW, an estimate. In the third run the block drew 76.3 mW on the workload at TT, of which 65.5 mW is the SRAM estimate, and the IR drop above uses the same 4 mW.
+- The SRAM power does not come from the views. Sign-off counts every SRAM at 4 mW, an estimate. In the second release run the block drew 76.4 mW on the workload at TT, of which 65.5 mW is the SRAM estimate, and the IR drop above uses the same 4 mW.
 - The statistics memories hold no defined contents after power-up, and both resets keep every SRAM's contents.
 
 Timing, power and IR drop must be checked again at the chip level once the SRAMs have views at every corner with their own power.

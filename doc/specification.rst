@@ -310,7 +310,7 @@ The macros take 11,346 um2:
 
 With the standard-cell area from synthesis, the core is (macros + cells) / 0.52 at the start, with height = 1.6 x width and the long side running north to south. The defect map is 166.6 um tall and cannot be turned, since its pins lie on M4 along one edge, so a portrait outline lets it stand upright against the east edge.
 
-At RTL freeze the synthesized cells take 7,479 um2, so the core is (7,479 + 11,346) / 0.52 = 36,202 um2, rounded to whole sites and rows as 150.444 x 240.840 um (36,233 um2, 52.0%). Four rows of margin (1.080 um) on each side hold the pins, so the die is 152.604 x 243.000 um, 37,083 um2. The outline is fixed from here on. The RTL changes of the second review (R9 to R12), the map arbitration and the registered memory requests took synthesis to 65,441 cells and 7,328 um2, so the same core now starts at 51.5%.
+At RTL freeze the synthesized cells take 7,479 um2, so the core is (7,479 + 11,346) / 0.52 = 36,202 um2, rounded to whole sites and rows as 150.444 x 240.840 um (36,233 um2, 52.0%). Four rows of margin (1.080 um) on each side hold the pins, so the die is 152.604 x 243.000 um, 37,083 um2. The outline is fixed from here on. The RTL changes of the second review (R9 to R12), the map arbitration, the registered memory requests and the core reset notice took synthesis to 65,409 cells and 7,377 um2 in the release run, so the same core now starts at 51.7%.
 
 The macros are placed from the data flow:
 

@@ -126,3 +126,23 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 66,513 placed
      - ``signoff_third.rst``
+   * - trunk-only routes on the third run's global-routed database
+     - 9059c2c (scripts), third run's database
+     - detailed route of the clock trunk nets alone
+     -
+     -
+     -
+     -
+     - 0 markers; trunk shapes off M6 and M7: 114 with 0.9 um windows, 12 to 20 with 0.3 um
+     -
+     - ``signoff_release.rst``
+   * - first release run, clean checkout
+     - 9059c2c
+     - one ECO round, GDS, views, ``signoff run``, own checks, hand-off: SIGNOFF FAIL (clocks, record)
+     - +23.1 (extracted)
+     - 0
+     - +8.5 (SS)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,832 placed
+     - ``signoff_release.rst``

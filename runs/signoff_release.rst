@@ -1,0 +1,98 @@
+Release 1.0 sign-off runs
+=========================
+
+Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. Neither is a signed-off run. A third run, of commit 79842ed, was started at 18:19 UTC with the clock leaf split moved into the tree stage. Its result is not part of this record.
+
+What changed since the third run
+--------------------------------
+
+- The APB access into the statistics and profile SRAMs is registered beside them (below, "APB access path").
+- A core reset is shown to the APB side 8 cycles longer. A 4-cycle reset (4.4 ns) could fall between two ``apb_pclk`` edges and leave a cancelled read waiting for ever: the bench's new short-reset test in ``core_reset`` waited 72 ``apb_pclk`` edges against a bound of 20 on the old RTL.
+- The bench checks the wait of an APB map read while the east port drains, a core reset that cuts ``PROFILE_COMMIT``, ``HOLD`` cleared in mid-sector, the access in the first cycle after each reset, and a statistics write whose read and write a merge start falls between.
+- The core clock trunk is routed before every other net (below, "Clock trunk").
+- The flow ends after one ECO round. The third run's second round repaired only the APB access path and buffered two scan outputs, which the first round now does.
+- Reserved tracks are counted over the die and not over the routing grid, and the abstract LEF leaves every reserved track open.
+
+APB access path
+---------------
+
+We read the 20 worst setup paths at SS and the 20 worst hold paths at FF on the third run's routed database before any ECO (``13_final`` with its extracted parasitics and the project SDC). Every setup path below +10 ps started at ``u_csr.addr[13]`` and ended at a statistics SRAM's ``wd_in`` (-31.9 ps the worst, 10 endpoints failing) or at ``u_csr.ack_rdata`` (+14.1 ps). The next, ``u_input.sector_recorded`` into ``u_stats1``, had +10.1 ps. Hold needed no ECO: the worst of the 20 was +2.1 ps (``u_datapath.write_address[2]`` into the delay line).
+
+The access address and data were decoded in the CSR by the south edge and merged with the row read back from the north-west in the same cycle. The request (chip enables, write enable, address, the 32-bit word and its byte enables) is now registered beside the SRAMs, and so are the read word and the merged row of a statistics write. A statistics access takes 5 core cycles instead of 3 and a profile read 6 instead of 4 (interface note, "Where requests meet"). At placement the worst path into a statistics ``wd_in`` went from +41.1 ps to +125.9 ps, and into ``u_csr.ack_rdata`` from +87.0 ps to +313.0 ps. In both release runs the worst setup path at SS ran from ``u_csr.addr[0]`` into the staged profile beside the profile SRAMs (``u_csr.stage_data[175]``) with +23.1 ps, the same as on the routed database before the ECO round (+23.0 ps), so setup needed no ECO repair. Hold needed the ECO round: the routed database had -1.5 ps at FF.
+
+Clock trunk
+-----------
+
+The rule: core clock trunk nets route on M6 and M7, with no wire below M6 beyond the via stacks and their pads within 1 um of a pin. On the third run's routed database ``scripts/rule_report.py`` found 507 shapes (65.3 um of wire) off M6 and M7. ``scripts/trunk_detours.py`` groups them into 81 detours and names what lay on M6 or M7 within 0.1 um of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found at the detour
+     - Detours
+   * - the net's own pin within 2 um, under no free M6 or M7 track
+     - 35
+   * - a reserved-track blockage and nothing else
+     - 31
+   * - a supply via stack (M5 to M8)
+     - 12
+   * - another trunk net at double spacing
+     - 3
+
+Most detours are short M6 track changes made on M5, next to a pin or where M7 was blocked. The detailed router takes no layer range for a single net and had no reason to prefer M7. The trunk is therefore routed first, alone, with every other net held out of the router and M2 to M5 blocked outside windows around the trunk pins, and the full route then runs around its wires. Each idea was tried on the third run's global-routed database with a detailed route of the trunk nets alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Trunk shapes off M6 and M7
+     - Note
+   * - third run, full route
+     - 507 (65.3 um)
+     -
+   * - trunk first, 0.9 um windows
+     - 114 (20.2 um)
+     - 0 markers. The full route afterwards kept every trunk wire and finished with 0 markers in 30 minutes.
+   * - same, the 23 straying nets routed again with only their own windows open
+     - 68 in 20 nets
+     - the router moved neighbouring trunks into the reopened windows
+   * - trunk first, 0.3 um windows
+     - 12 to 20 in 3 nets
+     - each a 0.28 um M5 jog 1.3 to 5.6 um from the net's own pin, inside another trunk pin's window
+   * - same, second round
+     - 9 in 2 nets
+     -
+
+The flow keeps 0.3 um windows and one second round. In both release runs the routed database (``13_final``) had 24 shapes and 2.07 um of trunk wire off M6 and M7, in 4 nets, all within 2 um of the net's own pin (``trunk_detours.py``), and 223 um of trunk wire on M1 to M5 inside the pin windows. The rule stays open in ``signoff/pending``.
+
+First run, commit 9059c2c
+-------------------------
+
+Started 15:17 UTC, GDS at 16:33, sign-off done at 17:05. Sign-off passed 26 checks and failed two:
+
+- clocks: 28 of 4,927 register clock pins over 60 ps of slew at TT, worst 84.9 ps at ``u_csr.stage_data[5]/CLK``. The pin is on a 13-flop ``csr_clk`` leaf 52 um long beside the profile SRAMs, where the staged profile now sits, with 88 ps at SS on its extracted wires. The tree stage judges leaf slew on estimates only. The ECO round now splits every leaf net over 70 ps at SS on the extracted wires and gives the farther half of its sinks a BUFx12 of their own. On this database that took two nets, one of ``csr_clk`` and one of ``map_clk``.
+- record: cell area 8,224.5 um2 against 8,047.2 recorded, and 21,610 timed endpoints against 20,698, from the 230 or so flops of the APB access registers. The next run is therefore made with ``SIGNOFF_ARGS=--record``, which renews ``runs/signoff.csv``.
+
+Its other figures: setup +23.1 ps at SS, hold +8.5 ps at SS and +10.0 ps at FF, IR drop 2.26%, DRC and router 0 markers, 65,409 cells synthesized. Of our own checks every one passed but the rule report (the trunk, 24 shapes and 2.07 um). ``make handoff`` built the hand-off folder, and the LEF check and the stand-alone timing passed.
+
+Second run, commit 6dd0c0f
+--------------------------
+
+Started 16:48 UTC, GDS at 18:12, sign-off done at 18:34. It is the first run with the ECO round's clock leaf split and the statistics write test of ``stats_follow``. The flow was identical to the first run's up to the ECO round: the same synthesis (65,409 cells), placement, tree, trunk (24 shapes) and routing.
+
+Sign-off passed 26 checks and failed slack, on hold only: -7.5 ps at FF and -2.5 ps at TT, in ``func`` and ``shift``, one endpoint of 10,693, the scan path from ``u_csr.stage_data[120]`` to ``u_csr.stage_data[20]/SI``. The ECO round had split two clock leaf nets (13 ``csr_clk`` flops and 18 ``map_clk`` flops) after reading the extracted parasitics, so hold repair timed the new buffers without their wires and the flops behind one of them are clocked later than it saw. Clocks passed with 58.6 ps of slew at TT, and the record was renewed (N/A). Also from this run:
+
+- setup +23.3 ps at SS, hold +4.9 ps at SS,
+- the ECO's detailed route moved trunk wires around the two new clock buffers, and the rule report on the final database counts 129 shapes (60.75 um) off M6 and M7 in 8 detours, against 24 on the routed database,
+- of our own checks, the Vt mix (19 SLVT cells), the four-state checks on the RTL and the synthesized netlist and the clock report passed and the rule report failed on the trunk; the idle-power and scan-shift checks were still running when this record was written.
+
+The third run's commit (79842ed) splits leaf nets over 60 ps on estimated wires in the tree stage, before the tree's hold repair. On this run's tree database that splits exactly the same two nets (83 and 68 ps), leaves every clock pin under 56 ps, and the ECO round keeps its 70 ps check on extracted wires as a fallback.
+
+Not run or not checked
+----------------------
+
+- Neither run is signed off: the first failed clocks and record, the second hold. The third run's result is not in this record.
+- The clock trunk rule (``signoff/pending``): 24 shapes on the routed database of both runs, 129 on the second run's final database.
+- Mutant survivors in both runs, all of them tried: 15 (the ACS clock gate's test enable, no effect at the RTL ports, all 12 runs pass with ``scan_en`` at 0 and at 1), 26 (``state == S_WRITE`` stuck at 1 in ``stats_lost``; it adds only an SRAM read whose data nothing uses, and the new ``stats_follow`` check of a write cut by a merge start fails on two broken retries but not on it), 29 (``apb_turn`` left clear after a grant, so APB map reads win more often and their waits only get shorter, while the bench bounds them at 6 ``apb_pclk`` edges) and 108 (the settle counter, which matters only if a request is still high 16 cycles after a core reset, and the APB side drops it before then).
+- The hand-off folder's timing reports come from the views sessions, which read the SDC before the parasitics, so their reference registers differ from sign-off's and their ``func`` hold at SS read 2.7 ps lower on the third run. The stand-alone SDC is written in sign-off's order.
+- The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the second run's final database and agree with sign-off's worst setup (+23.3 ps) and hold (-7.5 ps) there.

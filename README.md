@@ -4,32 +4,43 @@ Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes t
 
 ![Routed design, signal and clock wires over the ten SRAMs](runs/route.jpg)
 
-This commit is **release 1.0**. Its `make signoff` from a clean checkout, left on this commit to the end, is recorded in `runs/signoff_release.rst`, and the block counts as signed off only when such a run passes sign-off and every one of our own checks. The third routed run, whose figures the table below still gives, passed sign-off but was not such a run: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`). Since then the APB access into the statistics and profile SRAMs is registered beside them, a short core reset is always seen by the APB side, the clock trunk is routed before every other net with M2 to M5 blocked outside its pin windows, and the flow ends after one ECO round.
+Release 1.0 is **not signed off** yet. The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one `make signoff` from a clean checkout of one commit, left on it to the end, passes sign-off and every one of our own checks. Two such runs were made (`runs/signoff_release.rst`):
 
-| Target | Limit | Measured | Run |
+- 9059c2c failed sign-off on clock-pin slew (84.9 ps at TT on a long `csr_clk` leaf) and on the record (cell area and timed endpoints moved with the registered APB access),
+- 6dd0c0f, with the leaf split in the ECO round and the record renewed, failed hold by 7.5 ps at FF on one scan path behind a split leaf, and passed the other 26 checks.
+
+A third run, of 79842ed, splits long clock leaves in the tree stage before hold repair. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
+
+The table gives the second release run (6dd0c0f), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
+
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Throughput | at least 2 samples a cycle | 2.00 | `signoff` bench, run `workload`, run 3 |
-| Sample-to-decision latency | at most 33 cycles | 31 | `signoff` bench, run `workload`, run 3 |
-| Bench runs, RTL and netlists | all pass | 12 of 12 on RTL; gate-level on the synthesized and final netlists | `signoff` bench and gatesim, run 3 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `signoff` mutants, run 3 |
-| Line and branch coverage | 90% each | 99.8%, 98.4% | `signoff` coverage, run 3 |
-| Cells | at most 100,000 | 64,606 synthesized, 66,513 placed | `signoff` size and placement, run 3 |
-| Utilization of the frozen core | start at 52% (at freeze) | 54.0% placed | `signoff` placement, run 3 |
-| Setup slack, func, SS / TT / FF | 0 | +5.8 ps / +178.7 ps / +253.5 ps | `signoff` slack, extracted, 5% OCV, run 3 |
-| Hold slack, func, SS / TT / FF | 0 | +11.8 ps / +17.2 ps / +10.1 ps | `signoff` slack, run 3 |
-| Setup and hold slack, shift, SS | 0 | +7,436 ps / +11.8 ps | `signoff` slack, run 3 |
-| Clock-pin slew at TT, skew, insertion at SS | 60 ps | 43.2 ps, 56 ps, 267 ps | `signoff` clocks, run 3 |
-| Static IR drop at 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | `signoff` ir, run 3 |
-| Router and DRC markers | 0 | 0, 0 (and 41,131 in the classes that stock blocks break) | `signoff` routing and drc, run 3 |
-| Power, workload at TT | reported | 76.3 mW, 65.5 mW of it the SRAM estimate | `signoff` power, run 3 |
-| Reserved M6 and M7 tracks free of shapes | 0 | 0 of 1,545 tracks | `scripts/rule_report.py`, run 3 |
-| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 507 shapes, 65.3 um (missed, `signoff/pending`) | `scripts/rule_report.py`, run 3 |
-| Padding of cells with five or more signal pins | 0 misses | 0 of 8,551 cells | `scripts/rule_report.py`, run 3 |
-| SLVT share of cells | at most 32% | 0.03% | `scripts/vt_mix.py`, run 3 |
-| Skew and insertion, `core_clk`, SS | reported | 64.4 ps over 4,610 registers, 260 to 324 ps | `scripts/clock_report.tcl`, run 3 |
-| Idle-to-full-load standard-cell power | at most 15% | 8.5% at SS (1.48 of 17.42 mW) | `scripts/idle_power`, run 3 |
-| Scan chains, 8 on `core_clk` and 1 on `apb_pclk`, each shifting | all shift | 8 of 575 flops and 1 of 99, all shift | `scripts/scan_shift` on the routed netlist, run 3 |
-| No control output unknown after reset (Icarus, four-state) | 0 | 0 on the RTL and the synthesized netlist | `scripts/xcheck`, run 3 |
+| Throughput | at least 2 samples a cycle | 2.00 | `signoff` bench, run `workload` |
+| Sample-to-decision latency | at most 33 cycles | 31 | `signoff` bench, run `workload` |
+| Bench runs, RTL and netlists | all pass | 12 of 12 on RTL; gate-level on the synthesized and final netlists | `signoff` bench and gatesim |
+| Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | `signoff` mutants |
+| Line and branch coverage | 90% each | 99.6%, 98.2% | `signoff` coverage |
+| Cells | at most 100,000 | 65,409 synthesized, 67,841 placed | `signoff` size and placement |
+| Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 (152.604 x 243.000 um) | `signoff` goals |
+| Utilization of the frozen core | start at 52% (at freeze) | 54.5% placed | `signoff` placement |
+| Setup slack, func, SS / TT / FF | 0 | +23.3 ps / +180.9 ps / +253.3 ps | `signoff` slack, extracted, 5% OCV |
+| Hold slack, func, SS / TT / FF | 0 | +4.9 ps / -2.5 ps / -7.5 ps | `signoff` slack |
+| Setup and hold slack, shift, SS | 0 | +7427.2 ps / +4.9 ps | `signoff` slack |
+| Clock-pin slew at TT; skew and insertion at SS | 60 ps slew | 58.6 ps; 85 ps, 266 ps | `signoff` clocks |
+| Static IR drop at 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | `signoff` ir |
+| Router and DRC markers | 0 | 0, 0 (and 40,418 in the classes that stock blocks break) | `signoff` routing and drc |
+| Power, workload at TT | reported | 76.4 mW, 65.5 mW of it the SRAM estimate | `signoff` power |
+| Reserved M6 and M7 tracks free of shapes | 0 | 0 signal shapes on 1,545 tracks | `scripts/rule_report.py` |
+| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 129 (limit 0), 60.75 um of wire | `scripts/rule_report.py` |
+| Padding of cells with five or more signal pins | 0 misses | 8684 placed cells with five or more signal pins, 0 sides with less than one free site (limit 0) | `scripts/rule_report.py` |
+| SLVT share of cells | at most 32% | 19 cells, 0.0% | `scripts/vt_mix.py` |
+| Idle-to-full-load standard-cell power | at most 15% | not found | `scripts/idle_power` |
+| Scan chains shift | all shift | 0 of 9 chains shift, not passed | `scripts/scan_shift` on the routed netlist |
+| No control output unknown after reset (Icarus, four-state) | 0 | PASS | `scripts/xcheck` |
+
+Closed since the third run: the APB access path into the statistics SRAMs (registered beside them, +23 ps of setup at SS with one ECO round), the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
+
+Open: hold in the release run (above), the clock trunk on M6 and M7 only (24 shapes and 2.07 um of wire on the routed database against 507 and 65.3 um, more after an ECO that inserts clock buffers; `signoff/pending`), and four mutants that no port-visible test separates (`runs/signoff_release.rst`).
 
 ## RTL freeze
 
@@ -45,7 +56,7 @@ The RTL was frozen at commit 5c17af2 (`PATTERN_BITS` = 2). The outline follows f
 | APB access into the statistics and profile SRAMs registered beside them | timing report: `u_csr.addr[13]` into `u_stats` `wd_in` missed setup by 31.9 ps at SS before ECO |
 | The core's reset is shown to the APB side 8 cycles longer | bench run `core_reset`: a 4-cycle core reset, shorter than an `apb_pclk` period, fell between two `apb_pclk` edges, and a read that it cancelled never ended |
 
-After these changes synthesis gives 65,441 cells (7,328 um2), so the frozen core starts at 51.5%.
+After these changes synthesis gives 65,409 cells (7,377 um2) in the release run, so the frozen core starts at 51.7%.
 
 ## Layout of the repository
 
