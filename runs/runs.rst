@@ -146,3 +146,13 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,832 placed
      - ``signoff_release.rst``
+   * - second release run, clean checkout, ``SIGNOFF_ARGS=--record``
+     - 6dd0c0f
+     - one ECO round, GDS, views, ``signoff run --record``, own checks, hand-off: SIGNOFF FAIL (hold, -7.5 ps at FF)
+     - +23.3 (extracted)
+     - 0
+     - -7.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,841 placed
+     - ``signoff_release.rst``

@@ -4,6 +4,8 @@ Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes t
 
 ![Routed design, signal and clock wires over the ten SRAMs](runs/route.jpg)
 
+The picture is the second release run's final database. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`.
+
 Release 1.0 is **not signed off** yet. The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one `make signoff` from a clean checkout of one commit, left on it to the end, passes sign-off and every one of our own checks. Two such runs were made (`runs/signoff_release.rst`):
 
 - 9059c2c failed sign-off on clock-pin slew (84.9 ps at TT on a long `csr_clk` leaf) and on the record (cell area and timed endpoints moved with the registered APB access),
