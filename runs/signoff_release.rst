@@ -84,7 +84,7 @@ Sign-off passed 26 checks and failed slack, on hold only: -7.5 ps at FF and -2.5
 
 - setup +23.3 ps at SS, hold +4.9 ps at SS,
 - the ECO's detailed route moved trunk wires around the two new clock buffers, and the rule report on the final database counts 129 shapes (60.75 um) off M6 and M7 in 8 detours, against 24 on the routed database,
-- of our own checks, the Vt mix (19 SLVT cells), the four-state checks on the RTL and the synthesized netlist and the clock report passed and the rule report failed on the trunk; the idle-power and scan-shift checks were still running when this record was written.
+- of our own checks, every one passed but the rule report, which failed on the trunk: Vt mix (19 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 93.6 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.497 of 17.45 mW) and the scan shift of all nine chains.
 
 The third run's commit (79842ed) splits leaf nets over 60 ps on estimated wires in the tree stage, before the tree's hold repair. On this run's tree database that splits exactly the same two nets (83 and 68 ps), leaves every clock pin under 56 ps, and the ECO round keeps its 70 ps check on extracted wires as a fallback.
 

@@ -33,11 +33,11 @@ The table gives the second release run (6dd0c0f), from `build/signoff/edenton_md
 | Router and DRC markers | 0 | 0, 0 (and 40,418 in the classes that stock blocks break) | `signoff` routing and drc |
 | Power, workload at TT | reported | 76.4 mW, 65.5 mW of it the SRAM estimate | `signoff` power |
 | Reserved M6 and M7 tracks free of shapes | 0 | 0 signal shapes on 1,545 tracks | `scripts/rule_report.py` |
-| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 129 (limit 0), 60.75 um of wire | `scripts/rule_report.py` |
+| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 129 shapes, 60.75 um of wire on the final database; 24 shapes, 2.07 um on the routed one (missed, `signoff/pending`) | `scripts/rule_report.py` |
 | Padding of cells with five or more signal pins | 0 misses | 8684 placed cells with five or more signal pins, 0 sides with less than one free site (limit 0) | `scripts/rule_report.py` |
 | SLVT share of cells | at most 32% | 19 cells, 0.0% | `scripts/vt_mix.py` |
-| Idle-to-full-load standard-cell power | at most 15% | not found | `scripts/idle_power` |
-| Scan chains shift | all shift | 0 of 9 chains shift, not passed | `scripts/scan_shift` on the routed netlist |
+| Idle-to-full-load standard-cell power | at most 15% | 8.6% (1.4970 of 17.4500 mW, limit 15%) | `scripts/idle_power` |
+| Scan chains shift | all shift | 9 of 9 chains shift, PASS | `scripts/scan_shift` on the routed netlist |
 | No control output unknown after reset (Icarus, four-state) | 0 | PASS | `scripts/xcheck` |
 
 Closed since the third run: the APB access path into the statistics SRAMs (registered beside them, +23 ps of setup at SS with one ECO round), the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
