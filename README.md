@@ -70,7 +70,7 @@ After these changes synthesis gives 65,409 cells (7,377 um2) in the release run,
 | `tests/cases/` | generated bench cases (one folder per run) and the bad inputs of our own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys synthesis and the OpenROAD stages, with OpenDB scripts for floorplan, macros, pins, product rules, scan and ECO |
-| `scripts/` | our own target checks: floorplan, product rules, Vt mix, clock report, idle power, scan shift, four-state check |
+| `scripts/` | our own target checks (floorplan, product rules, Vt mix, clock report, idle power, scan shift, four-state check, abstract LEF), the hand-off folder, and reports of the worst paths and of the trunk's detours |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table, run records, pictures and report excerpts |
@@ -87,4 +87,4 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
 It runs the model's tests, `signoff run signoff/edenton_mds.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and our floorplan, scan and four-state checks.
 
-`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global and detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks. Misses that sign-off does not judge stand in `signoff/pending` with their figures. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
+`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses that sign-off does not judge stand in `signoff/pending` with their figures. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
