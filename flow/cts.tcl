@@ -181,12 +181,12 @@ foreach entry $sram_clocks {
 }
 
 # CLOCK LEAF SLEW
-# Sign-off holds clock pins to 60 ps at TT. On estimated wires at SS a csr_clk leaf of 13 flops,
-# 52 um long beside the profile SRAMs, had 83 ps and a map_clk leaf 68 ps, and both exceeded 70 ps
-# on extracted wires, while the next leaf had 56 ps. Leaves over 60 ps here are split, before hold
-# repair, so the repair sees their new buffers.
+# Sign-off holds clock pins to 60 ps at TT. Clock-pin slew at SS on extracted wires reads about 4%
+# above TT, and 15% above the estimate here: a map_clk leaf estimated at 55.6 ps read 64.2 ps
+# extracted and 61.6 ps at TT in sign-off. Leaves over 45 ps here are split, before hold repair,
+# so the repair sees their new buffers.
 source [file dirname [info script]]/clock_leaves.tcl
-puts "cts: [split_clock_leaves 60.0 clkleaf_cts] clock nets over 60 ps split"
+puts "cts: [split_clock_leaves 45.0 clkleaf_cts] clock nets over 45 ps split"
 estimate_parasitics -placement
 
 # TRUNK RULE

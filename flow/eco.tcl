@@ -106,7 +106,7 @@ puts "eco: $index scan outputs buffered"
 # The tree stage splits leaf nets on estimated wires. One that still breaks the limit on extracted
 # wires is split here, and its new buffer's wires are estimated only until the next extraction.
 source [file dirname [info script]]/clock_leaves.tcl
-puts "eco: [split_clock_leaves 70.0 clkleaf] clock nets over 70 ps split"
+puts "eco: [split_clock_leaves 60.0 clkleaf] clock nets over 60 ps split"
 
 # Extracted wires put a few long nets over the Liberty slew limit that the estimates had met.
 repair_design

@@ -7,7 +7,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CLOCK SLEW
 # Sign-off holds clock pins to 60 ps at the typical corner. The flow times the slow corner, where
-# the same nets are about a quarter slower, so 70 ps here keeps the tree's repairs inside it.
+# clock pins read only about 4% slower, so this bound serves repairs of the clock path and the
+# leaf nets are judged against tighter bounds in the tree and ECO stages.
 set_max_transition 70 -clock_path [all_clocks]
 
 # SCAN ENABLE
