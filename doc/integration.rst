@@ -79,7 +79,7 @@ Clocks
 
 ``core_clk`` is the sample clock divided by two. The divider lies outside the block, so the chip delivers the divided clock at the ``core_clk`` pin, and the equalizer's samples must be launched from that clock or its phase at the boundary. ``apb_pclk`` is asynchronous to ``core_clk``. The block synchronizes everything that crosses, so the chip needs no relation between the two. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1.
 
-The insertion delays below are from the second release run (commit 6dd0c0f), measured by our clock report on its final database as the latest rising arrival at each register clock pin at SS, with the SDC's derates.
+The insertion delays below are from the third release run (commit 79842ed), measured by our clock report on its final database as the latest rising arrival at each register clock pin at SS, with the SDC's derates.
 
 .. list-table::
    :header-rows: 1
@@ -93,29 +93,29 @@ The insertion delays below are from the second release run (commit 6dd0c0f), mea
    * - ``core_clk``
      - 1,111 ps
      - 4,838
-     - 228.6 to 322.2 ps
-     - 284.9 ps
-     - 285 ps
+     - 229.0 to 337.1 ps
+     - 286.2 ps
+     - 286 ps
    * - ``core_clk``, ``smp_*`` input registers
      -
      - 104
-     - 293.8 to 305.3 ps
+     - 293.9 to 304.9 ps
      - 297.4 ps
      -
    * - ``core_clk``, ``rec_*`` output registers
      -
      - 54
-     - 281.7 to 320.6 ps
-     - 293.5 ps
+     - 282.1 to 337.1 ps
+     - 297.2 ps
      -
    * - ``apb_pclk``
      - 5,000 ps
      - 99
-     - 89.5 to 96.2 ps
-     - 92.8 ps
+     - 89.7 to 97.1 ps
+     - 92.9 ps
      - 93 ps
 
-The port budgets are counted from the mean arrival at the block's registers, so the chip models each port as clocked that long after the edge at the block's clock pin. The registers next to the west ports are clocked 12.5 ps after the mean on average, and those next to the east ports 8.6 ps after it.
+The port budgets are counted from the mean arrival at the block's registers, so the chip models each port as clocked that long after the edge at the block's clock pin. The registers next to the west ports are clocked 11.2 ps after the mean on average, and those next to the east ports 11.0 ps after it.
 
 Resets
 ------
@@ -211,7 +211,7 @@ The block has one supply domain. VDD and VSS are its M9 straps, which run north 
      - x 3.640 to 147.000
      - 0 V
 
-Each strap spans y 1.071 to 241.929 um. The block's own static IR drop is 2.26% of VDD (15.8 mV) per rail in both release runs, with every SRAM drawing 4 mW. That power is an estimate (see "Memories"), so the drop is an estimate too. Sign-off judged it against the full 3% (21 mV). At the chip level the drop of the chip grid adds to the block's, so the 3% is shared between the levels. The block's share is 2.26%, and if the chip keeps 3% for both together, its own grid may drop at most 0.74% (5.2 mV) up to the M9 straps.
+Each strap spans y 1.071 to 241.929 um. The block's own static IR drop is 2.26% of VDD (15.8 mV) per rail in every release run, with every SRAM drawing 4 mW. That power is an estimate (see "Memories"), so the drop is an estimate too. Sign-off judged it against the full 3% (21 mV). At the chip level the drop of the chip grid adds to the block's, so the 3% is shared between the levels. The block's share is 2.26%, and if the chip keeps 3% for both together, its own grid may drop at most 0.74% (5.2 mV) up to the M9 straps.
 
 Reserved tracks
 ---------------
@@ -313,7 +313,7 @@ The block contains ten SRAMs, placed as follows.
 The SRAM views limit what the block's figures mean:
 
 - The Liberty views are typical only. The block is timed with them at every corner, with a 10% cell derate instead of 5%, so a clock-to-output of 218 ps counts as 240 ps. Slack on paths into and out of the SRAMs at SS and FF rests on that derate.
-- The SRAM power does not come from the views. Sign-off counts every SRAM at 4 mW, an estimate. In the second release run the block drew 76.4 mW on the workload at TT, of which 65.5 mW is the SRAM estimate, and the IR drop above uses the same 4 mW.
+- The SRAM power does not come from the views. Sign-off counts every SRAM at 4 mW, an estimate. In the third release run the block drew 76.4 mW on the workload at TT, of which 65.5 mW is the SRAM estimate, and the IR drop above uses the same 4 mW.
 - The statistics memories hold no defined contents after power-up, and both resets keep every SRAM's contents.
 
 Timing, power and IR drop must be checked again at the chip level once the SRAMs have views at every corner with their own power.

@@ -156,3 +156,13 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,841 placed
      - ``signoff_release.rst``
+   * - third release run, clean checkout, ``SIGNOFF_ARGS=--record``
+     - 79842ed
+     - one ECO round, GDS, views, ``signoff run --record``, own checks, hand-off: SIGNOFF FAIL (clocks, 61.6 ps against 60 ps on 8 pins)
+     - +30.7 (extracted)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,881 placed
+     - ``signoff_release.rst``

@@ -1,7 +1,7 @@
 Release 1.0 sign-off runs
 =========================
 
-Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. Neither is a signed-off run. A third run, of commit 79842ed, was started at 18:19 UTC with the clock leaf split moved into the tree stage. Its result is not part of this record.
+Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. The third, of commit 79842ed, with the clock leaf split moved into the tree stage, failed clock slew by 1.6 ps on 8 pins. None of the three is a signed-off run.
 
 What changed since the third run
 --------------------------------
@@ -88,11 +88,20 @@ Sign-off passed 26 checks and failed slack, on hold only: -7.5 ps at FF and -2.5
 
 The third run's commit (79842ed) splits leaf nets over 60 ps on estimated wires in the tree stage, before the tree's hold repair. On this run's tree database that splits exactly the same two nets (83 and 68 ps), leaves every clock pin under 56 ps, and the ECO round keeps its 70 ps check on extracted wires as a fallback.
 
+Third run, commit 79842ed
+-------------------------
+
+Started 18:19 UTC, GDS at 19:42, sign-off done at 20:04. The tree stage split the ``csr_clk`` and ``map_clk`` leaves (83 and 68 ps on estimates), and the ECO round found no leaf over 70 ps on extracted wires. The routed database had +30.7 ps of setup and +0.9 ps of hold at FF before the ECO round, and the trunk had 11 shapes (1.59 um) off M6 and M7.
+
+Sign-off: SIGNOFF FAIL, 26 checks passed and clocks failed, with the record renewed (N/A). The clock check failed on 8 register clock pins of another ``map_clk`` leaf (``u_map_ctrl.out_record`` and ``spare_record``), 61.6 ps at TT against 60 ps. That leaf read 55.6 ps on estimates at SS in the tree stage, under the 60 ps bound, and 64.2 ps on extracted wires at SS, under the ECO round's 70 ps. Clock-pin slew at SS reads only about 4% above TT, not the quarter that the flow's bounds assumed, and extraction adds about 15% to the estimates. Commit 643d58e lowers the bounds to 45 ps on estimates in the tree stage (three leaves split on this run's tree database) and 60 ps extracted in the ECO round. No run has proven it.
+
+Its other figures: setup +30.7 / +178.7 / +251.3 ps at SS / TT / FF (worst at SS ``u_csr.addr[0]`` into ``u_csr.stage_data[166]``), hold +10.3 / +16.6 / +10.0 ps, clock skew 100 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,502 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,881 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control. Of our own checks every one passed but the rule report, which failed on the trunk (11 shapes, 1.59 um, in 3 nets): Vt mix (17 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 108.2 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.496 of 17.46 mW) and the scan shift of all nine chains.
+
 Not run or not checked
 ----------------------
 
-- Neither run is signed off: the first failed clocks and record, the second hold. The third run's result is not in this record.
+- No run is signed off: the first failed clocks and record, the second hold, the third clocks by 1.6 ps. The bounds of commit 643d58e are not proven by a run.
 - The clock trunk rule (``signoff/pending``): 24 shapes on the routed database of both runs, 129 on the second run's final database.
 - Mutant survivors in both runs, all of them tried: 15 (the ACS clock gate's test enable, no effect at the RTL ports, all 12 runs pass with ``scan_en`` at 0 and at 1), 26 (``state == S_WRITE`` stuck at 1 in ``stats_lost``; it adds only an SRAM read whose data nothing uses, and the new ``stats_follow`` check of a write cut by a merge start fails on two broken retries but not on it), 29 (``apb_turn`` left clear after a grant, so APB map reads win more often and their waits only get shorter, while the bench bounds them at 6 ``apb_pclk`` edges) and 108 (the settle counter, which matters only if a request is still high 16 cycles after a core reset, and the APB side drops it before then).
 - The hand-off folder's timing reports come from the views sessions, which read the SDC before the parasitics, so their reference registers differ from sign-off's and their ``func`` hold at SS read 2.7 ps lower on the third run. The stand-alone SDC is written in sign-off's order.
-- The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the second run's final database and agree with sign-off's worst setup (+23.3 ps) and hold (-7.5 ps) there.
+- The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the third run's final database, and so were the global-route table, the rule report excerpt, the congestion map (``congestion.jpg``), the trunk picture (``trunk.jpg``) and the routed picture (``route.jpg``). Sign-off's worst setup there is +30.7 ps at SS and its worst hold +10.0 ps at FF. The second run's worst paths showed the hold miss, -7.5 ps at ``u_csr.stage_data[20]/SI``, and +0.1 to +2.9 ps at three more scan inputs behind the two leaves that its ECO round split.

@@ -4,16 +4,17 @@ Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes t
 
 ![Routed design, signal and clock wires over the ten SRAMs](runs/route.jpg)
 
-The picture is the second release run's final database. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`.
+The picture is the third release run's final database. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`.
 
-Release 1.0 is **not signed off** yet. The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one `make signoff` from a clean checkout of one commit, left on it to the end, passes sign-off and every one of our own checks. Two such runs were made (`runs/signoff_release.rst`):
+Release 1.0 is **not signed off** yet. The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one `make signoff` from a clean checkout of one commit, left on it to the end, passes sign-off and every one of our own checks. Three such runs were made (`runs/signoff_release.rst`):
 
 - 9059c2c failed sign-off on clock-pin slew (84.9 ps at TT on a long `csr_clk` leaf) and on the record (cell area and timed endpoints moved with the registered APB access),
-- 6dd0c0f, with the leaf split in the ECO round and the record renewed, failed hold by 7.5 ps at FF on one scan path behind a split leaf, and passed the other 26 checks.
+- 6dd0c0f, with the leaf split in the ECO round and the record renewed, failed hold by 7.5 ps at FF on one scan path behind a split leaf, and passed the other 26 checks,
+- 79842ed, with the split moved into the tree stage, failed clock-pin slew by 1.6 ps on 8 pins of another `map_clk` leaf (61.6 ps at TT), and passed the other 26 checks.
 
-A third run, of 79842ed, splits long clock leaves in the tree stage before hold repair. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
+Commit 643d58e tightens the leaf bounds from what the third run measured, and no run has proven it yet. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
-The table gives the second release run (6dd0c0f), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
+The table gives the third release run (79842ed), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -22,27 +23,27 @@ The table gives the second release run (6dd0c0f), from `build/signoff/edenton_md
 | Bench runs, RTL and netlists | all pass | 12 of 12 on RTL; gate-level on the synthesized and final netlists | `signoff` bench and gatesim |
 | Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | `signoff` mutants |
 | Line and branch coverage | 90% each | 99.6%, 98.2% | `signoff` coverage |
-| Cells | at most 100,000 | 65,409 synthesized, 67,841 placed | `signoff` size and placement |
+| Cells | at most 100,000 | 65,409 synthesized, 67,881 placed | `signoff` size and placement |
 | Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 (152.604 x 243.000 um) | `signoff` goals |
 | Utilization of the frozen core | start at 52% (at freeze) | 54.5% placed | `signoff` placement |
-| Setup slack, func, SS / TT / FF | 0 | +23.3 ps / +180.9 ps / +253.3 ps | `signoff` slack, extracted, 5% OCV |
-| Hold slack, func, SS / TT / FF | 0 | +4.9 ps / -2.5 ps / -7.5 ps | `signoff` slack |
-| Setup and hold slack, shift, SS | 0 | +7427.2 ps / +4.9 ps | `signoff` slack |
-| Clock-pin slew at TT; skew and insertion at SS | 60 ps slew | 58.6 ps; 85 ps, 266 ps | `signoff` clocks |
+| Setup slack, func, SS / TT / FF | 0 | +30.7 ps / +178.7 ps / +251.3 ps | `signoff` slack, extracted, 5% OCV |
+| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.0 ps | `signoff` slack |
+| Setup and hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | `signoff` slack |
+| Clock-pin slew at TT; skew and insertion at SS | 60 ps slew | 61.6 ps (missed by 1.6 ps on 8 pins); 100 ps, 267 ps | `signoff` clocks |
 | Static IR drop at 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | `signoff` ir |
-| Router and DRC markers | 0 | 0, 0 (and 40,418 in the classes that stock blocks break) | `signoff` routing and drc |
+| Router and DRC markers | 0 | 0, 0 (and 40,502 in the classes that stock blocks break) | `signoff` routing and drc |
 | Power, workload at TT | reported | 76.4 mW, 65.5 mW of it the SRAM estimate | `signoff` power |
 | Reserved M6 and M7 tracks free of shapes | 0 | 0 signal shapes on 1,545 tracks | `scripts/rule_report.py` |
-| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 129 shapes, 60.75 um of wire on the final database; 24 shapes, 2.07 um on the routed one (missed, `signoff/pending`) | `scripts/rule_report.py` |
+| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 11 shapes, 1.59 um of wire (missed, `signoff/pending`) | `scripts/rule_report.py` |
 | Padding of cells with five or more signal pins | 0 misses | 8684 placed cells with five or more signal pins, 0 sides with less than one free site (limit 0) | `scripts/rule_report.py` |
-| SLVT share of cells | at most 32% | 19 cells, 0.0% | `scripts/vt_mix.py` |
-| Idle-to-full-load standard-cell power | at most 15% | 8.6% (1.4970 of 17.4500 mW, limit 15%) | `scripts/idle_power` |
+| SLVT share of cells | at most 32% | 17 cells, 0.0% | `scripts/vt_mix.py` |
+| Idle-to-full-load standard-cell power | at most 15% | 8.6% (1.4960 of 17.4600 mW, limit 15%) | `scripts/idle_power` |
 | Scan chains shift | all shift | 9 of 9 chains shift, PASS | `scripts/scan_shift` on the routed netlist |
 | No control output unknown after reset (Icarus, four-state) | 0 | PASS | `scripts/xcheck` |
 
-Closed since the third run: the APB access path into the statistics SRAMs (registered beside them, +23 ps of setup at SS with one ECO round), the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
+Closed since the third run: the APB access path into the statistics SRAMs (registered beside them, +23 to +31 ps of setup at SS in the release runs, with one ECO round), the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
 
-Open: hold in the release run (above), the clock trunk on M6 and M7 only (24 shapes and 2.07 um of wire on the routed database against 507 and 65.3 um, more after an ECO that inserts clock buffers; `signoff/pending`), and four mutants that no port-visible test separates (`runs/signoff_release.rst`).
+Open: clock-pin slew in the third release run (above), the clock trunk on M6 and M7 only (11 shapes and 1.59 um of wire against 507 and 65.3 um in the third routed run, more after an ECO that inserts clock buffers; `signoff/pending`), and four mutants that no port-visible test separates (`runs/signoff_release.rst`).
 
 ## RTL freeze
 
