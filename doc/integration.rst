@@ -154,7 +154,7 @@ The project SDC takes the reference of every port delay from the sign-off tool's
 
 An input budget of 500 ps therefore means that the data must be stable at the pin at most 500 ps after the clock edge reaches the block's average register. An output budget of 560 ps leaves the chip 560 ps from the pin to its own register, counted against the next edge at the same reference.
 
-Sign-off reads the SDC after the extracted parasitics, so the reference is chosen on extracted wires. The stand-alone SDC is written in the same order, one file for each mode and corner, because the chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge. Each file names its registers and needs nothing from the sign-off installation. On the final database of the second release run (6dd0c0f) ``at_mean_arrival`` chose:
+Sign-off reads the SDC after the extracted parasitics, so the reference is chosen on extracted wires. The stand-alone SDC is written in the same order, one file for each mode and corner, because the chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge. Each file names its registers and needs nothing from the sign-off installation. On the final database of the third release run (79842ed) ``at_mean_arrival`` chose:
 
 .. list-table::
    :header-rows: 1
@@ -164,25 +164,25 @@ Sign-off reads the SDC after the extracted parasitics, so the reference is chose
      - ``apb_pclk`` reference
      - Mean arrival, ``core_clk`` / ``apb_pclk``
    * - ``func``, SS
-     - ``u_datapath.u_branch_metric.err1[1]/CLK``
-     - ``u_apb.req_addr[11]/CLK``
-     - 266.1 / 86.3 ps
+     - ``u_datapath.u_survivor.survivor[366]/CLK``
+     - ``u_apb.req_wdata[2]/CLK``
+     - 267.4 / 86.4 ps
    * - ``func``, FF
-     - ``u_datapath.u_survivor.survivor[243]/CLK``
-     - ``u_apb.req_wdata[25]/CLK``
-     - 157.9 / 51.0 ps
+     - ``u_map_ctrl.out_record[38]/CLK``
+     - ``u_apb.req_addr[0]/CLK``
+     - 158.6 / 51.1 ps
    * - ``shift``, SS
-     - ``u_input.since_fall[4]/CLK``
-     - ``u_apb.req_addr[11]/CLK``
+     - ``u_input.dropped_count[15]/CLK``
+     - ``u_apb.req_wdata[2]/CLK``
      -
    * - ``shift``, FF
-     - ``u_input.since_fall[5]/CLK``
-     - ``u_apb.req_wdata[25]/CLK``
+     - ``u_input.processed_count[12]/CLK``
+     - ``u_apb.req_addr[0]/CLK``
      -
 
-At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks. It then times the folder once more in plain OpenSTA, from its netlist, parasitics and SDC with the kit's Liberty at SS, and the worst and total slack of each mode must again be the project's. In ``func`` both gave +23.257 ps of setup and +4.878 ps of hold slack on the second release run (6dd0c0f), the figures that sign-off recorded.
+At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks. It then times the folder once more in plain OpenSTA, from its netlist, parasitics and SDC with the kit's Liberty at SS, and the worst and total slack of each mode must again be the project's. In ``func`` both gave +30.717 ps of setup and +10.301 ps of hold slack on the third release run (79842ed), the figures that sign-off recorded.
 
-Note that the views sessions read the SDC before the parasitics, so their reports and timing models count the port budgets from registers chosen on cell delays alone. Their ``func`` hold slack at SS was +4.88 ps on the second release run (6dd0c0f), against sign-off's +4.88 ps, and the reports in the hand-off folder come from those sessions.
+Note that the views sessions read the SDC before the parasitics, so their reports and timing models count the port budgets from registers chosen on cell delays alone. Their ``func`` hold slack at SS was +10.28 ps on the third release run (79842ed), against sign-off's +10.30 ps, and the reports in the hand-off folder come from those sessions.
 
 Supplies
 --------
