@@ -95,7 +95,7 @@ Started 18:19 UTC, GDS at 19:42, sign-off done at 20:04. The tree stage split th
 
 Sign-off: SIGNOFF FAIL, 26 checks passed and clocks failed, with the record renewed (N/A). The clock check failed on 8 register clock pins of another ``map_clk`` leaf (``u_map_ctrl.out_record`` and ``spare_record``), 61.6 ps at TT against 60 ps. That leaf read 55.6 ps on estimates at SS in the tree stage, under the 60 ps bound, and 64.2 ps on extracted wires at SS, under the ECO round's 70 ps. Clock-pin slew at SS reads only about 4% above TT, not the quarter that the flow's bounds assumed, and extraction adds about 15% to the estimates. Commit 643d58e lowers the bounds to 45 ps on estimates in the tree stage (three leaves split on this run's tree database) and 60 ps extracted in the ECO round. No run has proven it.
 
-Its other figures: setup +30.7 / +178.7 / +251.3 ps at SS / TT / FF (worst at SS ``u_csr.addr[0]`` into ``u_csr.stage_data[166]``), hold +10.3 / +16.6 / +10.0 ps, clock skew 100 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,502 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,881 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control. Of our own checks every one passed but the rule report, which failed on the trunk (11 shapes, 1.59 um, in 3 nets): Vt mix (17 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 108.2 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.496 of 17.46 mW) and the scan shift of all nine chains.
+Its other figures: setup +30.7 / +178.7 / +251.3 ps at SS / TT / FF (worst at SS ``u_csr.addr[0]`` into ``u_csr.stage_data[166]``), hold +10.3 / +16.6 / +10.0 ps, clock skew 100 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,502 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,881 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control. Of our own checks every one passed but the rule report, which failed on the trunk (11 shapes, 1.59 um, in 3 nets): Vt mix (17 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 108.2 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.496 of 17.46 mW) and the scan shift of all nine chains. ``make handoff`` then built the hand-off folder in 7 minutes. Its LEF check found 0 of 1,545 reserved tracks covered, and plain OpenSTA on the folder alone gave sign-off's +30.7 ps of setup and +10.3 ps of hold in ``func`` at SS.
 
 Not run or not checked
 ----------------------
