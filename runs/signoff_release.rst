@@ -3,27 +3,27 @@ Release 1.0 sign-off runs
 
 Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. The third, of commit 79842ed, with the clock leaf split moved into the tree stage, failed clock slew by 1.6 ps on 8 pins. None of the three is a signed-off run.
 
-What changed since the third run
---------------------------------
+What changed since the third routed run
+---------------------------------------
 
 - The APB access into the statistics and profile SRAMs is registered beside them (below, "APB access path").
 - A core reset is shown to the APB side 8 cycles longer. A 4-cycle reset (4.4 ns) could fall between two ``apb_pclk`` edges and leave a cancelled read waiting for ever: the bench's new short-reset test in ``core_reset`` waited 72 ``apb_pclk`` edges against a bound of 20 on the old RTL.
 - The bench checks the wait of an APB map read while the east port drains, a core reset that cuts ``PROFILE_COMMIT``, ``HOLD`` cleared in mid-sector, the access in the first cycle after each reset, and a statistics write whose read and write a merge start falls between.
 - The core clock trunk is routed before every other net (below, "Clock trunk").
-- The flow ends after one ECO round. The third run's second round repaired only the APB access path and buffered two scan outputs, which the first round now does.
+- The flow ends after one ECO round. The third routed run's second round repaired only the APB access path and buffered two scan outputs, which the first round now does.
 - Reserved tracks are counted over the die and not over the routing grid, and the abstract LEF leaves every reserved track open.
 
 APB access path
 ---------------
 
-We read the 20 worst setup paths at SS and the 20 worst hold paths at FF on the third run's routed database before any ECO (``13_final`` with its extracted parasitics and the project SDC). Every setup path below +10 ps started at ``u_csr.addr[13]`` and ended at a statistics SRAM's ``wd_in`` (-31.9 ps the worst, 10 endpoints failing) or at ``u_csr.ack_rdata`` (+14.1 ps). The next, ``u_input.sector_recorded`` into ``u_stats1``, had +10.1 ps. Hold needed no ECO: the worst of the 20 was +2.1 ps (``u_datapath.write_address[2]`` into the delay line).
+We read the 20 worst setup paths at SS and the 20 worst hold paths at FF on the third routed run's database before any ECO (``13_final`` with its extracted parasitics and the project SDC). Every setup path below +10 ps started at ``u_csr.addr[13]`` and ended at a statistics SRAM's ``wd_in`` (-31.9 ps the worst, 10 endpoints failing) or at ``u_csr.ack_rdata`` (+14.1 ps). The next, ``u_input.sector_recorded`` into ``u_stats1``, had +10.1 ps. Hold needed no ECO: the worst of the 20 was +2.1 ps (``u_datapath.write_address[2]`` into the delay line).
 
 The access address and data were decoded in the CSR by the south edge and merged with the row read back from the north-west in the same cycle. The request (chip enables, write enable, address, the 32-bit word and its byte enables) is now registered beside the SRAMs, and so are the read word and the merged row of a statistics write. A statistics access takes 5 core cycles instead of 3 and a profile read 6 instead of 4 (interface note, "Where requests meet"). At placement the worst path into a statistics ``wd_in`` went from +41.1 ps to +125.9 ps, and into ``u_csr.ack_rdata`` from +87.0 ps to +313.0 ps. In both release runs the worst setup path at SS ran from ``u_csr.addr[0]`` into the staged profile beside the profile SRAMs (``u_csr.stage_data[175]``) with +23.1 ps, the same as on the routed database before the ECO round (+23.0 ps), so setup needed no ECO repair. Hold needed the ECO round: the routed database had -1.5 ps at FF.
 
 Clock trunk
 -----------
 
-The rule: core clock trunk nets route on M6 and M7, with no wire below M6 beyond the via stacks and their pads within 1 um of a pin. On the third run's routed database ``scripts/rule_report.py`` found 507 shapes (65.3 um of wire) off M6 and M7. ``scripts/trunk_detours.py`` groups them into 81 detours and names what lay on M6 or M7 within 0.1 um of each:
+The rule: core clock trunk nets route on M6 and M7, with no wire below M6 beyond the via stacks and their pads within 1 um of a pin. On the third routed run's database ``scripts/rule_report.py`` found 507 shapes (65.3 um of wire) off M6 and M7. ``scripts/trunk_detours.py`` groups them into 81 detours and names what lay on M6 or M7 within 0.1 um of each:
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ The rule: core clock trunk nets route on M6 and M7, with no wire below M6 beyond
    * - another trunk net at double spacing
      - 3
 
-Most detours are short M6 track changes made on M5, next to a pin or where M7 was blocked. The detailed router takes no layer range for a single net and had no reason to prefer M7. The trunk is therefore routed first, alone, with every other net held out of the router and M2 to M5 blocked outside windows around the trunk pins, and the full route then runs around its wires. Each idea was tried on the third run's global-routed database with a detailed route of the trunk nets alone:
+Most detours are short M6 track changes made on M5, next to a pin or where M7 was blocked. The detailed router takes no layer range for a single net and had no reason to prefer M7. The trunk is therefore routed first, alone, with every other net held out of the router and M2 to M5 blocked outside windows around the trunk pins, and the full route then runs around its wires. Each idea was tried on the third routed run's global-routed database with a detailed route of the trunk nets alone:
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ Most detours are short M6 track changes made on M5, next to a pin or where M7 wa
    * - Trial
      - Trunk shapes off M6 and M7
      - Note
-   * - third run, full route
+   * - third routed run, full route
      - 507 (65.3 um)
      -
    * - trunk first, 0.9 um windows
@@ -86,7 +86,7 @@ Sign-off passed 26 checks and failed slack, on hold only: -7.5 ps at FF and -2.5
 - the ECO's detailed route moved trunk wires around the two new clock buffers, and the rule report on the final database counts 129 shapes (60.75 um) off M6 and M7 in 8 detours, against 24 on the routed database,
 - of our own checks, every one passed but the rule report, which failed on the trunk: Vt mix (19 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 93.6 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.497 of 17.45 mW) and the scan shift of all nine chains.
 
-The third run's commit (79842ed) splits leaf nets over 60 ps on estimated wires in the tree stage, before the tree's hold repair. On this run's tree database that splits exactly the same two nets (83 and 68 ps), leaves every clock pin under 56 ps, and the ECO round keeps its 70 ps check on extracted wires as a fallback.
+The third release run's commit (79842ed) splits leaf nets over 60 ps on estimated wires in the tree stage, before the tree's hold repair. On this run's tree database that splits exactly the same two nets (83 and 68 ps), leaves every clock pin under 56 ps, and the ECO round keeps its 70 ps check on extracted wires as a fallback.
 
 Third run, commit 79842ed
 -------------------------
@@ -103,5 +103,5 @@ Not run or not checked
 - No run is signed off: the first failed clocks and record, the second hold, the third clocks by 1.6 ps. The bounds of commit 643d58e are not proven by a run.
 - The clock trunk rule (``signoff/pending``): 24 shapes on the routed database of both runs, 129 on the second run's final database.
 - Mutant survivors in both runs, all of them tried: 15 (the ACS clock gate's test enable, no effect at the RTL ports, all 12 runs pass with ``scan_en`` at 0 and at 1), 26 (``state == S_WRITE`` stuck at 1 in ``stats_lost``; it adds only an SRAM read whose data nothing uses, and the new ``stats_follow`` check of a write cut by a merge start fails on two broken retries but not on it), 29 (``apb_turn`` left clear after a grant, so APB map reads win more often and their waits only get shorter, while the bench bounds them at 6 ``apb_pclk`` edges) and 108 (the settle counter, which matters only if a request is still high 16 cycles after a core reset, and the APB side drops it before then).
-- The hand-off folder's timing reports come from the views sessions, which read the SDC before the parasitics, so their reference registers differ from sign-off's and their ``func`` hold at SS read 2.7 ps lower on the third run. The stand-alone SDC is written in sign-off's order.
+- The hand-off folder's timing reports come from the views sessions, which read the SDC before the parasitics, so their reference registers can differ from sign-off's. Their ``func`` hold at SS read 2.7 ps below sign-off's on the third routed run, and within 0.1 ps of it on the second and third release runs. The stand-alone SDC is written in sign-off's order.
 - The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the third run's final database, and so were the global-route table, the rule report excerpt, the congestion map (``congestion.jpg``), the trunk picture (``trunk.jpg``) and the routed picture (``route.jpg``). Sign-off's worst setup there is +30.7 ps at SS and its worst hold +10.0 ps at FF. The second run's worst paths showed the hold miss, -7.5 ps at ``u_csr.stage_data[20]/SI``, and +0.1 to +2.9 ps at three more scan inputs behind the two leaves that its ECO round split.
