@@ -12,7 +12,7 @@ Release 1.0 is **not signed off** yet. The commits from 9059c2c on name themselv
 - 6dd0c0f, with the leaf split in the ECO round and the record renewed, failed hold by 7.5 ps at FF on one scan path behind a split leaf, and passed the other 26 checks,
 - 79842ed, with the split moved into the tree stage, failed clock-pin slew by 1.6 ps on 8 pins of another `map_clk` leaf (61.6 ps at TT), and passed the other 26 checks.
 
-Commit 643d58e tightens the leaf bounds from what the third run measured, and no run has proven it yet. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
+Commit 643d58e tightens the leaf bounds from what the third release run measured, and no run has proven it yet. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
 The table gives the third release run (79842ed), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
 
@@ -41,7 +41,7 @@ The table gives the third release run (79842ed), from `build/signoff/edenton_mds
 | Scan chains shift | all shift | 9 of 9 chains shift, PASS | `scripts/scan_shift` on the routed netlist |
 | No control output unknown after reset (Icarus, four-state) | 0 | PASS | `scripts/xcheck` |
 
-Closed since the third run: the APB access path into the statistics SRAMs (registered beside them, +23 to +31 ps of setup at SS in the release runs, with one ECO round), the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
+Closed since the third routed run: the APB access path into the statistics SRAMs (registered beside them, +23 to +31 ps of setup at SS in the release runs, with one ECO round), the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
 
 Open: clock-pin slew in the third release run (above), the clock trunk on M6 and M7 only (11 shapes and 1.59 um of wire against 507 and 65.3 um in the third routed run, more after an ECO that inserts clock buffers; `signoff/pending`), and four mutants that no port-visible test separates (`runs/signoff_release.rst`).
 
