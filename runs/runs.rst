@@ -166,3 +166,13 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,881 placed
      - ``signoff_release.rst``
+   * - fourth release run, clean checkout, ``SIGNOFF_ARGS=--record``
+     - b3097e9
+     - one ECO round, GDS, views, ``signoff run --record``, own checks, hand-off: SIGNOFF PASS; rule report FAIL (trunk, 24 shapes)
+     - +8.0 (extracted)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,896 placed
+     - ``signoff_release.rst``

@@ -5,16 +5,16 @@ edenton_mds,bench_latency_cycles,31
 edenton_mds,bench_load_end_ns,22756
 edenton_mds,bench_load_start_ns,16081
 edenton_mds,bench_samples_per_cycle,2
-edenton_mds,cell_area_um2,8228.19
+edenton_mds,cell_area_um2,8229.42
 edenton_mds,core_area_um2,36232.9
 edenton_mds,die_area_um2,37082.8
 edenton_mds,excepted_endpoints,364
 edenton_mds,exceptions,18
-edenton_mds,hold_slack_ns,0.010048
+edenton_mds,hold_slack_ns,0.010069
 edenton_mds,max_delays_ns,16.111
 edenton_mds,period_ns,1.111
-edenton_mds,power_mw,76.3865
-edenton_mds,setup_slack_ns,0.030717
+edenton_mds,power_mw,76.3977
+edenton_mds,setup_slack_ns,0.008011
 edenton_mds,synth_cells,65409
 edenton_mds,timed_endpoints,21610
-edenton_mds,wire_length_um,394417
+edenton_mds,wire_length_um,394651

@@ -1,7 +1,7 @@
 Release 1.0 sign-off runs
 =========================
 
-Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. The third, of commit 79842ed, with the clock leaf split moved into the tree stage, failed clock slew by 1.6 ps on 8 pins. None of the three is a signed-off run.
+Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. The third, of commit 79842ed, with the clock leaf split moved into the tree stage, failed clock slew by 1.6 ps on 8 pins. The fourth, of commit b3097e9, with tighter leaf bounds, passed sign-off; of our own checks only the rule report failed, on the clock trunk (24 shapes off M6 and M7). None of the four is a complete release run.
 
 What changed since the third routed run
 ---------------------------------------
@@ -65,6 +65,13 @@ Most detours are short M6 track changes made on M5, next to a pin or where M7 wa
 
 The flow keeps 0.3 um windows and one second round. In both release runs the routed database (``13_final``) had 24 shapes and 2.07 um of trunk wire off M6 and M7, in 4 nets, all within 2 um of the net's own pin (``trunk_detours.py``), and 223 um of trunk wire on M1 to M5 inside the pin windows. The rule stays open in ``signoff/pending``.
 
+The second round does not do what it was written for. The router does not take up blockages made after its first call in a session (the trials below), so it routes the straying nets again as if inside the first round's blockages, with every trunk window open. OpenROAD's router keeps the design that it read at its first call and only updates it at later calls; which changes such an update carries was not read in its source. In the third and fourth release runs it cleared one net of four or five (``capture_clk``) and left the others exactly as they were. Two trials on the third release run's trunk database showed it:
+
+- the first stray routed alone, once more and then a third time in the same session, with the second-round blockage over its M2 wire (checked in the database before each call): the same wire came back each time, with 0 markers;
+- the three straying nets routed in a fresh session, with only their own windows open and the other trunk nets' shapes below M6 (0.05 um wider all round) as the only other openings: the router routed every trunk net again, inside the closed windows, and had 5,842 markers at 60% of its first pass, so the trial was stopped.
+
+A round that works needs a fresh session in which the other trunk nets are frozen, for example held like the other nets with their shapes given to the router as blockages. That is not built, and no run has tried it.
+
 First run, commit 9059c2c
 -------------------------
 
@@ -97,11 +104,22 @@ Sign-off: SIGNOFF FAIL, 26 checks passed and clocks failed, with the record rene
 
 Its other figures: setup +30.7 / +178.7 / +251.3 ps at SS / TT / FF (worst at SS ``u_csr.addr[0]`` into ``u_csr.stage_data[166]``), hold +10.3 / +16.6 / +10.0 ps, clock skew 100 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,502 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,881 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control. Of our own checks every one passed but the rule report, which failed on the trunk (11 shapes, 1.59 um, in 3 nets): Vt mix (17 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 108.2 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.496 of 17.46 mW) and the scan shift of all nine chains. ``make handoff`` then built the hand-off folder in 7 minutes. Its LEF check found 0 of 1,545 reserved tracks covered, and plain OpenSTA on the folder alone gave sign-off's +30.7 ps of setup and +10.3 ps of hold in ``func`` at SS.
 
+Fourth run, commit b3097e9
+--------------------------
+
+Started 21:10 UTC, GDS at 22:36, sign-off done at 23:03, our own checks at 23:30 and the hand-off folder at 23:38. The tree stage split four leaf nets over 45 ps on estimated wires (a ``core_clk_regs`` leaf, a ``csr_clk`` leaf and the two ``map_clk`` leaves), and the ECO round found no leaf over 60 ps on extracted wires. The trunk stage's first round left 25 shapes in 5 nets and its second round 24 in 4. The routed database read +8.3 ps of setup and -2.4 ps of hold in its stage report before the ECO round, which buffered 5 scan inputs and 4 scan outputs and changed 72 nets, with 0 markers after its detailed route.
+
+Sign-off: **SIGNOFF PASS**, 27 checks passed, with the record renewed (N/A). The lock comparison was not applicable in the clone's folder; ``signoff run --only lock`` on the working copy at b3097e9 passed (2 of 2 items).
+
+Its figures: setup +8.0 / +175.2 / +249.7 ps at SS / TT / FF (worst at SS ``u_csr.stage_data[166]/D``, the endpoint that was also the worst in the third run, then at +30.7 ps), hold +12.3 / +17.1 / +10.1 ps, clock-pin slew 55.1 ps at TT, clock skew 101 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,508 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,896 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control, with the same four survivors. Of our own checks every one passed but the rule report, which failed on the trunk (24 shapes, 2.07 um, in 4 nets; ``trunk_detours.py``: 3 detours within 2 um of the net's own pin and 1 beside a reserved-track blockage): Vt mix (16 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 105.9 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.503 of 17.47 mW) and the scan shift of all nine chains. ``make handoff`` built the hand-off folder in 8 minutes; its LEF check found 0 of 1,545 reserved tracks covered, and plain OpenSTA on the folder alone gave sign-off's +8.0 ps of setup and +12.3 ps of hold in ``func`` at SS.
+
+The setup margin at SS fell from +30.7 ps to +8.0 ps at the same endpoint. Read with ``report_checks -to u_csr.stage_data[166]/D`` on both final databases with their extracted SS parasitics, it is the same path through the same cells from ``u_csr.addr[0]``: the capture clock arrives within 0.5 ps of the third run's and the launch clock 1.5 ps later, while the data arrives 22.2 ps later, 12.9 ps of it at the NAND2 ``_106639_`` that drives a long net and 5.9 ps at the AND2 ``_094985_``. Cells and sizes are the same, so the difference lies in the routed wires and their loads, which were not compared net by net; no run since has tried to win the margin back.
+
 Not run or not checked
 ----------------------
 
-- No run is signed off: the first failed clocks and record, the second hold, the third clocks by 1.6 ps. The bounds of commit 643d58e are not proven by a run.
-- The clock trunk rule (``signoff/pending``): 24 shapes on the routed database of both runs, 129 on the second run's final database.
-- Mutant survivors in both runs, all of them tried: 15 (the ACS clock gate's test enable, no effect at the RTL ports, all 12 runs pass with ``scan_en`` at 0 and at 1), 26 (``state == S_WRITE`` stuck at 1 in ``stats_lost``; it adds only an SRAM read whose data nothing uses, and the new ``stats_follow`` check of a write cut by a merge start fails on two broken retries but not on it), 29 (``apb_turn`` left clear after a grant, so APB map reads win more often and their waits only get shorter, while the bench bounds them at 6 ``apb_pclk`` edges) and 108 (the settle counter, which matters only if a request is still high 16 cycles after a core reset, and the APB side drops it before then).
+- No run is a complete release run: the first failed clocks and record, the second hold, the third clocks by 1.6 ps, and the fourth passed sign-off but missed the trunk rule in our rule report.
+- The clock trunk rule (``signoff/pending``): 24 shapes on the routed database of the first two runs, 129 on the second run's final database, 11 on the third's and 24 on the fourth's. The trunk stage's second round works inside the first round's blockages (above).
+- Mutant survivors in all four runs, all of them tried: 15 (the ACS clock gate's test enable, no effect at the RTL ports, all 12 runs pass with ``scan_en`` at 0 and at 1), 26 (``state == S_WRITE`` stuck at 1 in ``stats_lost``; it adds only an SRAM read whose data nothing uses, and the new ``stats_follow`` check of a write cut by a merge start fails on two broken retries but not on it), 29 (``apb_turn`` left clear after a grant, so APB map reads win more often and their waits only get shorter, while the bench bounds them at 6 ``apb_pclk`` edges) and 108 (the settle counter, which matters only if a request is still high 16 cycles after a core reset, and the APB side drops it before then).
 - The hand-off folder's timing reports come from the views sessions, which read the SDC before the parasitics, so their reference registers can differ from sign-off's. Their ``func`` hold at SS read 2.7 ps below sign-off's on the third routed run, and within 0.1 ps of it on the second and third release runs. The stand-alone SDC is written in sign-off's order.
-- The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the third run's final database, and so were the global-route table, the rule report excerpt, the congestion map (``congestion.jpg``), the trunk picture (``trunk.jpg``) and the routed picture (``route.jpg``). Sign-off's worst setup there is +30.7 ps at SS and its worst hold +10.0 ps at FF. The second run's worst paths showed the hold miss, -7.5 ps at ``u_csr.stage_data[20]/SI``, and +0.1 to +2.9 ps at three more scan inputs behind the two leaves that its ECO round split.
+- The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the fourth run's final database, and so were the global-route table, the rule report excerpt, the congestion map (``congestion.jpg``), the trunk picture (``trunk.jpg``) and the routed picture (``route.jpg``). Sign-off's worst setup there is +8.0 ps at SS and its worst hold +10.1 ps at FF. The second run's worst paths showed the hold miss, -7.5 ps at ``u_csr.stage_data[20]/SI``, and +0.1 to +2.9 ps at three more scan inputs behind the two leaves that its ECO round split.
