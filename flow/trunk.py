@@ -173,9 +173,11 @@ print(f"trunk: {len(held)} other nets held")
 tcl("set_routing_layers -signal M2-M7")
 
 # A net may still use a window of another trunk net for a short jog on M5. Such nets are routed
-# once more, each with only its own windows open, in one round of nets whose windows do not meet.
-# The router may then move a neighbouring trunk into one of those windows, so further rounds
-# gained little in trials.
+# once more, in one round of nets whose windows do not meet. In trials the router did not take up
+# blockages made after its first call in a session: it routes the nets again as if inside the
+# first round's blockages, with every trunk window open, and in the release runs
+# it cleared one net of four or five. A round in a fresh session routed every trunk net again
+# inside the closed windows, so a working round needs the other trunk nets frozen first.
 routing = list(trunks)
 for round_number in range(1, 3):
     blockages = block_lower_layers(windows_of(routing))
