@@ -1,11 +1,19 @@
 import os
 import re
+import subprocess
 import sys
 
 import odb
 from openroad import Design, Tech
 
-source, target = sys.argv[1:3]
+# trunk.py SOURCE TARGET routes the trunk from the global-routed database. The router keeps its
+# first view of the database for the whole session, so each further round runs in a fresh
+# session of its own: trunk.py --again SOURCE TARGET ROUND.
+again = sys.argv[1] == "--again"
+arguments = sys.argv[2:] if again else sys.argv[1:]
+source, target = arguments[:2]
+round_number = int(arguments[2]) if again else 1
+last_round = 3
 flow_dir = os.path.dirname(os.path.abspath(__file__))
 reports = os.path.join(os.environ["FLOW_BUILD"], "reports")
 os.makedirs(reports, exist_ok=True)
@@ -31,7 +39,8 @@ die = block.getDieArea()
 # Decap cells carry M1 shapes beside their rails, so every row is filled before any routing.
 # The plain fillers close the gaps that no decap fits, and each threshold flavour takes fill of
 # its own implant.
-tcl("""
+if not again:
+    tcl("""
 set fill_masters {}
 foreach vt $vt_flavors {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -136,21 +145,25 @@ def overlaps(a, b):
 
 
 # BLOCKAGES
-# M2 to M5 are blocked everywhere but in the pin windows of the nets being routed, strip by strip.
-def block_lower_layers(windows):
-    ys = sorted({die.yMin(), die.yMax()} | {w[1] for w in windows} | {w[3] for w in windows})
-    ys = [y for y in ys if die.yMin() <= y <= die.yMax()]
-    rects = []
-    for y0, y1 in zip(ys, ys[1:]):
-        x = die.xMin()
-        for x0, x1 in sorted((w[0], w[2]) for w in windows if w[1] <= y0 and w[3] >= y1):
-            if x0 > x:
-                rects.append((x, y0, x0, y1))
-            x = max(x, x1)
-        if x < die.xMax():
-            rects.append((x, y0, die.xMax(), y1))
-    return [odb.dbObstruction_create(block, technology.findLayer(name), *rect)
-            for name in ("M2", "M3", "M4", "M5") for rect in rects]
+# M2 to M5 are blocked everywhere but in the openings given for each layer, strip by strip.
+lower_layers = ("M2", "M3", "M4", "M5")
+
+
+def block_lower_layers(openings):
+    blockages = []
+    for name in lower_layers:
+        windows = openings[name]
+        ys = sorted({die.yMin(), die.yMax()} | {w[1] for w in windows} | {w[3] for w in windows})
+        ys = [y for y in ys if die.yMin() <= y <= die.yMax()]
+        for y0, y1 in zip(ys, ys[1:]):
+            x = die.xMin()
+            for x0, x1 in sorted((w[0], w[2]) for w in windows if w[1] <= y0 and w[3] >= y1):
+                if x0 > x:
+                    blockages.append(odb.dbObstruction_create(block, technology.findLayer(name), x, y0, x0, y1))
+                x = max(x, x1)
+            if x < die.xMax():
+                blockages.append(odb.dbObstruction_create(block, technology.findLayer(name), x, y0, die.xMax(), y1))
+    return blockages
 
 
 # HOLD THE OTHER NETS
@@ -172,50 +185,89 @@ print(f"trunk: {len(held)} other nets held")
 # M1 carries the cell pins and is left out of the trunk routes.
 tcl("set_routing_layers -signal M2-M7")
 
-# A net may still use a window of another trunk net for a short jog on M5. Such nets are routed
-# once more, in one round of nets whose windows do not meet. In trials the router did not take up
-# blockages made after its first call in a session: it routes the nets again as if inside the
-# first round's blockages, with every trunk window open, and in the release runs
-# it cleared one net of four or five. A round in a fresh session routed every trunk net again
-# inside the closed windows, so a working round needs the other trunk nets frozen first.
-routing = list(trunks)
-for round_number in range(1, 3):
-    blockages = block_lower_layers(windows_of(routing))
-    tcl(f"detailed_route -output_drc {reports}/trunk_drc_{round_number}.rpt -droute_end_iter 20 -verbose 0")
-    violations = int(design.evalTclString("detailed_route_num_drvs"))
-    for blockage in blockages:
-        odb.dbObstruction_destroy(blockage)
+# The first round routes every trunk net with the pin windows of all of them open, so a net may
+# still jog on M5 through the window of another net's pin, or join two close pins on M2. In trials
+# the router did not take up blockages made after its first call in a session, so each further
+# round runs in a fresh session and routes such nets again with only their own windows open. The
+# other trunk nets are frozen for it: held like every other net, and their wires from M2 up given
+# to the router as blockages, since a fresh session otherwise routes them all again inside the
+# closed windows. Their wires are detached from them meanwhile, since the router clears the wires
+# of held nets. Their M1 and V1 shapes, at the cell pins, are left out of the blockages.
+def signature(net):
+    return sorted((layer.getName(), rect) for layer, rect in wire_shapes(net))
 
-    strays = {net.getName(): stray_shapes(net) for net in trunks}
-    offenders = [net for net in trunks if strays[net.getName()]]
-    print(f"trunk: round {round_number}, {len(routing)} nets routed, {violations} violations, "
-          f"{len(offenders)} nets with {sum(len(found) for found in strays.values())} shapes outside their pin windows")
-    for net in offenders:
-        for name, rect, distance in strays[net.getName()][:4]:
-            print(f"trunk:   {net.getName()} {name} ({rect[0] / dbu:.3f}, {rect[1] / dbu:.3f}) to "
-                  f"({rect[2] / dbu:.3f}, {rect[3] / dbu:.3f}), {distance / dbu:.2f} um from its nearest pin")
-    if not offenders or round_number == 2:
-        break
 
+frozen = []
+frozen_blockages = []
+frozen_wires = []
+kept = {}
+if not again:
+    routing = list(trunks)
+    openings = {name: windows_of(routing) for name in lower_layers}
+else:
     routing = []
     taken = []
-    for net in offenders:
-        own = windows_of([net])
-        if not any(overlaps(a, b) for a in own for b in taken):
-            routing.append(net)
-            taken.extend(own)
+    for net in trunks:
+        if stray_shapes(net):
+            own = windows_of([net])
+            if not any(overlaps(a, b) for a in own for b in taken):
+                routing.append(net)
+                taken.extend(own)
+    openings = {name: list(taken) for name in lower_layers}
+    kept = {net.getName(): signature(net) for net in trunks if net not in routing}
+    for net in trunks:
+        if net in routing:
+            continue
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                   guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+        frozen.append((net, guides))
+        for layer, rect in wire_shapes(net):
+            if layer.getName() not in ("M1", "V1"):
+                frozen_blockages.append(odb.dbObstruction_create(block, layer, *rect))
+        frozen_wires.append((net, net.getWire()))
+        net.getWire().detach()
+        net.clearGuides()
+        net.setSpecial()
     for net in routing:
         odb.dbWire.destroy(net.getWire())
+    print(f"trunk: round {round_number}, {len(frozen)} trunk nets frozen as {len(frozen_blockages)} blockages")
+
+blockages = block_lower_layers(openings)
+# A later round keeps the pin access of the first: where it was computed again, the router crashed
+# while writing it back (twice in trials).
+pin_access = " -no_pin_access" if again else ""
+tcl(f"detailed_route -output_drc {reports}/trunk_drc_{round_number}.rpt -droute_end_iter 20 -verbose 0{pin_access}")
+violations = int(design.evalTclString("detailed_route_num_drvs"))
+for blockage in blockages + frozen_blockages:
+    odb.dbObstruction_destroy(blockage)
+for net, wire in frozen_wires:
+    wire.attach(net)
+
+strays = {net.getName(): stray_shapes(net) for net in trunks}
+offenders = [net for net in trunks if strays[net.getName()]]
+moved = [name for name, shapes in kept.items() if signature(block.findNet(name)) != shapes]
+print(f"trunk: round {round_number}, {len(routing)} nets routed, {violations} violations, "
+      f"{len(moved)} other trunk nets changed, "
+      f"{len(offenders)} nets with {sum(len(found) for found in strays.values())} shapes outside their pin windows")
+for net in offenders:
+    for name, rect, distance in strays[net.getName()][:4]:
+        print(f"trunk:   {net.getName()} {name} ({rect[0] / dbu:.3f}, {rect[1] / dbu:.3f}) to "
+              f"({rect[2] / dbu:.3f}, {rect[3] / dbu:.3f}), {distance / dbu:.2f} um from its nearest pin")
 
 unrouted = [net.getName() for net in trunks if net.getWire() is None]
 if unrouted:
     sys.exit(f"trunk: {len(unrouted)} trunk nets left without wires, first {unrouted[0]}")
 
 # RELEASE
-for net, guides in held:
+for net, guides in held + frozen:
     net.clearSpecial()
     for layer, via_layer, box, congested, to_term, jumper in guides:
         guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
         guide.setIsConnectedToTerm(to_term)
         guide.setIsJumper(jumper)
 design.writeDb(target)
+sys.stdout.flush()
+if offenders and round_number < last_round:
+    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", os.environ["THREADS"],
+               os.path.abspath(__file__), "--again", target, target, str(round_number + 1)]
+    sys.exit(subprocess.run(command).returncode)

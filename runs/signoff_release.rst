@@ -70,7 +70,7 @@ The second round does not do what it was written for. The router does not take u
 - the first stray routed alone, once more and then a third time in the same session, with the second-round blockage over its M2 wire (checked in the database before each call): the same wire came back each time, with 0 markers;
 - the three straying nets routed in a fresh session, with only their own windows open and the other trunk nets' shapes below M6 (0.05 um wider all round) as the only other openings: the router routed every trunk net again, inside the closed windows, and had 5,842 markers at 60% of its first pass, so the trial was stopped.
 
-A round that works needs a fresh session in which the other trunk nets are frozen, for example held like the other nets with their shapes given to the router as blockages. That is not built, and no run has tried it.
+A round that works needs a fresh session in which the other trunk nets are frozen. The trunk stage now runs each further round so (up to three rounds in all): a fresh session routes the straying nets with only their own windows open, while the other trunk nets are held like every other net, their wires detached and their shapes from M2 up given to the router as blockages, with the first round's pin access kept (``-no_pin_access``). Trial on the fourth release run's trunk database (``11_trunk``, 24 shapes in 4 nets): the second round routed the 4 nets with 0 markers, left the other 122 trunk nets unchanged, and the rule report then found 0 trunk shapes off M6 and M7 (2,504.0 um on M6, 2,953.0 um on M7, 224.1 um on M1 to M5 inside the pin windows). Two earlier forms of the round crashed the router while it wrote its pin access back, and one in which the frozen nets stayed attached lost their wires, since the router clears the wires of held nets. No release run has yet gone from that database through the full route, the ECO round and sign-off.
 
 First run, commit 9059c2c
 -------------------------

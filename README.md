@@ -13,7 +13,7 @@ Release 1.0 is commit b3097e9, and it is **not complete**: it passes sign-off, a
 - 79842ed, with the split moved into the tree stage, failed clock-pin slew by 1.6 ps on 8 pins of another `map_clk` leaf (61.6 ps at TT), and passed the other 26 checks,
 - b3097e9, with the tree stage splitting every leaf over 45 ps on estimated wires, gave **SIGNOFF PASS** (27 checks passed, the record renewed; in the clone the lock comparison was not applicable, and `signoff run --only lock` on the working copy at b3097e9 passed). Every one of our own checks passed but the rule report, which found 24 shapes (2.07 um) of core clock trunk wire off M6 and M7.
 
-The trunk rule is a product rule of the requirements (trunk wire only on M6 and M7), so the release stays open on it, in `signoff/pending`. The commits after b3097e9 change records, documents and one comment in `flow/trunk.py`, and no design or flow input. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
+The trunk rule is a product rule of the requirements (trunk wire only on M6 and M7), so the release stays open on it, in `signoff/pending`. The commits after b3097e9 change records and documents, and one flow input: commit after 6b97bc6 makes the trunk stage's second round work (a fresh session with the other trunk nets frozen), which left 0 trunk shapes off M6 and M7 on the fourth release run's trunk database in a trial; no release run has proven it yet. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
 The table gives the fourth release run (b3097e9), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
 
