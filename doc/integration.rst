@@ -79,7 +79,7 @@ Clocks
 
 ``core_clk`` is the sample clock divided by two. The divider lies outside the block, so the chip delivers the divided clock at the ``core_clk`` pin, and the equalizer's samples must be launched from that clock or its phase at the boundary. ``apb_pclk`` is asynchronous to ``core_clk``. The block synchronizes everything that crosses, so the chip needs no relation between the two. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1.
 
-The insertion delays below are from the fourth release run (commit b3097e9), measured by our clock report on its final database as the latest rising arrival at each register clock pin at SS, with the SDC's derates.
+The insertion delays below are from the fifth release run (commit 5776233), measured by our clock report on its final database as the latest rising arrival at each register clock pin at SS, with the SDC's derates.
 
 .. list-table::
    :header-rows: 1
@@ -93,29 +93,29 @@ The insertion delays below are from the fourth release run (commit b3097e9), mea
    * - ``core_clk``
      - 1,111 ps
      - 4,838
-     - 229.1 to 335.0 ps
-     - 286.2 ps
+     - 228.9 to 335.2 ps
+     - 286.0 ps
      - 286 ps
    * - ``core_clk``, ``smp_*`` input registers
      -
      - 104
-     - 293.9 to 333.9 ps
-     - 298.1 ps
+     - 294.1 to 334.2 ps
+     - 298.3 ps
      -
    * - ``core_clk``, ``rec_*`` output registers
      -
      - 54
-     - 282.4 to 335.0 ps
-     - 298.6 ps
+     - 281.9 to 334.3 ps
+     - 298.1 ps
      -
    * - ``apb_pclk``
      - 5,000 ps
      - 99
-     - 89.3 to 96.4 ps
+     - 89.2 to 96.4 ps
      - 92.5 ps
      - 93 ps
 
-The port budgets are counted from the mean arrival at the block's registers, so the chip models each port as clocked that long after the edge at the block's clock pin. The registers next to the west ports are clocked 11.9 ps after the mean on average, and those next to the east ports 12.4 ps after it.
+The port budgets are counted from the mean arrival at the block's registers, so the chip models each port as clocked that long after the edge at the block's clock pin. The registers next to the west ports are clocked 12.3 ps after the mean on average, and those next to the east ports 12.1 ps after it.
 
 Resets
 ------
@@ -154,7 +154,7 @@ The project SDC takes the reference of every port delay from the sign-off tool's
 
 An input budget of 500 ps therefore means that the data must be stable at the pin at most 500 ps after the clock edge reaches the block's average register. An output budget of 560 ps leaves the chip 560 ps from the pin to its own register, counted against the next edge at the same reference.
 
-Sign-off reads the SDC after the extracted parasitics, so the reference is chosen on extracted wires. The stand-alone SDC is written in the same order, one file for each mode and corner, because the chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge. Each file names its registers and needs nothing from the sign-off installation. On the final database of the fourth release run (b3097e9) ``at_mean_arrival`` chose:
+Sign-off reads the SDC after the extracted parasitics, so the reference is chosen on extracted wires. The stand-alone SDC is written in the same order, one file for each mode and corner, because the chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge. Each file names its registers and needs nothing from the sign-off installation. On the final database of the fifth release run (5776233) ``at_mean_arrival`` chose:
 
 .. list-table::
    :header-rows: 1
@@ -164,25 +164,25 @@ Sign-off reads the SDC after the extracted parasitics, so the reference is chose
      - ``apb_pclk`` reference
      - Mean arrival, ``core_clk`` / ``apb_pclk``
    * - ``func``, SS
-     - ``u_datapath.u_defect_detector.variance[56]/CLK``
-     - ``u_apb.state[1]/CLK``
-     - 267.4 / 86.0 ps
+     - ``u_datapath.u_defect_detector.start_pipe[62]/CLK``
+     - ``u_apb.req_wdata[5]/CLK``
+     - 267.2 / 86.0 ps
    * - ``func``, FF
-     - ``mem_rdata[24]/CLK``
-     - ``u_apb.req_addr[11]/CLK``
-     - 158.7 / 51.0 ps
+     - ``u_datapath.u_branch_metric.square0[58]/CLK``
+     - ``u_apb.state[2]/CLK``
+     - 158.6 / 51.0 ps
    * - ``shift``, SS
-     - ``u_input.sector_zone[3]/CLK``
-     - ``u_apb.state[1]/CLK``
+     - ``u_input.sector_zone[7]/CLK``
+     - ``u_apb.req_wdata[5]/CLK``
      -
    * - ``shift``, FF
-     - ``u_input.sector_zone[7]/CLK``
-     - ``u_apb.req_addr[11]/CLK``
+     - ``u_input.in_valid/CLK``
+     - ``u_apb.state[2]/CLK``
      -
 
-At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks. It then times the folder once more in plain OpenSTA, from its netlist, parasitics and SDC with the kit's Liberty at SS, and the worst and total slack of each mode must again be the project's. In ``func`` both gave +8.011 ps of setup and +12.322 ps of hold slack on the fourth release run (b3097e9), the figures that sign-off recorded.
+At SS the stand-alone SDC gives the same worst and total setup and hold slack as the project SDC, and the same slack at the 50 worst endpoints of each path group, which ``make handoff`` checks. It then times the folder once more in plain OpenSTA, from its netlist, parasitics and SDC with the kit's Liberty at SS, and the worst and total slack of each mode must again be the project's. In ``func`` both gave +4.926 ps of setup and +10.266 ps of hold slack on the fifth release run (5776233), the figures that sign-off recorded.
 
-Note that the views sessions read the SDC before the parasitics, so their reports and timing models count the port budgets from registers chosen on cell delays alone. Their ``func`` hold slack at SS was +12.27 ps on the fourth release run (b3097e9), against sign-off's +12.32 ps, and the reports in the hand-off folder come from those sessions.
+Note that the views sessions read the SDC before the parasitics, so their reports and timing models count the port budgets from registers chosen on cell delays alone. Their ``func`` hold slack at SS was +10.32 ps on the fifth release run (5776233), against sign-off's +10.27 ps, and the reports in the hand-off folder come from those sessions.
 
 Supplies
 --------
@@ -313,7 +313,7 @@ The block contains ten SRAMs, placed as follows.
 The SRAM views limit what the block's figures mean:
 
 - The Liberty views are typical only. The block is timed with them at every corner, with a 10% cell derate instead of 5%, so a clock-to-output of 218 ps counts as 240 ps. Slack on paths into and out of the SRAMs at SS and FF rests on that derate.
-- The SRAM power does not come from the views. Sign-off counts every SRAM at 4 mW, an estimate. In the fourth release run the block drew 76.4 mW on the workload at TT, of which 65.5 mW is the SRAM estimate, and the IR drop above uses the same 4 mW.
+- The SRAM power does not come from the views. Sign-off counts every SRAM at 4 mW, an estimate. In the fifth release run the block drew 76.4 mW on the workload at TT, of which 65.5 mW is the SRAM estimate, and the IR drop above uses the same 4 mW.
 - The statistics memories hold no defined contents after power-up, and both resets keep every SRAM's contents.
 
 Timing, power and IR drop must be checked again at the chip level once the SRAMs have views at every corner with their own power.

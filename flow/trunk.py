@@ -6,9 +6,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
-# trunk.py SOURCE TARGET routes the trunk from the global-routed database. The router keeps its
-# first view of the database for the whole session, so each further round runs in a fresh
-# session of its own: trunk.py --again SOURCE TARGET ROUND.
+# trunk.py SOURCE TARGET routes the trunk from the global-routed database. In trials the router
+# did not take up blockages made after its first call in a session, so each further round runs
+# in a fresh session of its own: trunk.py --again SOURCE TARGET ROUND.
 again = sys.argv[1] == "--again"
 arguments = sys.argv[2:] if again else sys.argv[1:]
 source, target = arguments[:2]

@@ -176,3 +176,13 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,896 placed
      - ``signoff_release.rst``
+   * - fifth release run, clean checkout, ``SIGNOFF_ARGS=--record``
+     - 5776233
+     - trunk rounds in fresh sessions, one ECO round, GDS, views, ``signoff run --record``, own checks, hand-off: SIGNOFF PASS; own checks all pass (trunk 0 shapes)
+     - +4.9 (extracted)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,896 placed
+     - ``signoff_release.rst``

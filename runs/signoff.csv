@@ -10,11 +10,11 @@ edenton_mds,core_area_um2,36232.9
 edenton_mds,die_area_um2,37082.8
 edenton_mds,excepted_endpoints,364
 edenton_mds,exceptions,18
-edenton_mds,hold_slack_ns,0.010069
+edenton_mds,hold_slack_ns,0.010054
 edenton_mds,max_delays_ns,16.111
 edenton_mds,period_ns,1.111
-edenton_mds,power_mw,76.3977
-edenton_mds,setup_slack_ns,0.008011
+edenton_mds,power_mw,76.3951
+edenton_mds,setup_slack_ns,0.004926
 edenton_mds,synth_cells,65409
 edenton_mds,timed_endpoints,21610
-edenton_mds,wire_length_um,394651
+edenton_mds,wire_length_um,394603

@@ -1,7 +1,7 @@
 Release 1.0 sign-off runs
 =========================
 
-Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. The third, of commit 79842ed, with the clock leaf split moved into the tree stage, failed clock slew by 1.6 ps on 8 pins. The fourth, of commit b3097e9, with tighter leaf bounds, passed sign-off; of our own checks only the rule report failed, on the clock trunk (24 shapes off M6 and M7). None of the four is a complete release run.
+Each run is ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` from a clean clone of one commit with an empty build folder, left on that commit to the end. The first, of commit 9059c2c, failed sign-off on clock slew and on the record. The second, of commit 6dd0c0f, made with ``SIGNOFF_ARGS=--record``, failed on hold by 7.5 ps at one endpoint. The third, of commit 79842ed, with the clock leaf split moved into the tree stage, failed clock slew by 1.6 ps on 8 pins. The fourth, of commit b3097e9, with tighter leaf bounds, passed sign-off; of our own checks only the rule report failed, on the clock trunk (24 shapes off M6 and M7). The fifth, of commit 5776233, whose trunk stage routes straying nets again in a fresh session, passed sign-off and every one of our own checks: it is the signed-off run of release 1.0.
 
 What changed since the third routed run
 ---------------------------------------
@@ -63,14 +63,14 @@ Most detours are short M6 track changes made on M5, next to a pin or where M7 wa
      - 9 in 2 nets
      -
 
-The flow keeps 0.3 um windows and one second round. In both release runs the routed database (``13_final``) had 24 shapes and 2.07 um of trunk wire off M6 and M7, in 4 nets, all within 2 um of the net's own pin (``trunk_detours.py``), and 223 um of trunk wire on M1 to M5 inside the pin windows. The rule stays open in ``signoff/pending``.
+Up to the fourth release run the flow kept 0.3 um windows and one second round in the same session. In the first two release runs the routed database (``13_final``) had 24 shapes and 2.07 um of trunk wire off M6 and M7, in 4 nets, all within 2 um of the net's own pin (``trunk_detours.py``), and 223 um of trunk wire on M1 to M5 inside the pin windows. The rule stood open in ``signoff/pending`` until the fifth release run.
 
 The second round does not do what it was written for. The router does not take up blockages made after its first call in a session (the trials below), so it routes the straying nets again as if inside the first round's blockages, with every trunk window open. OpenROAD's router keeps the design that it read at its first call and only updates it at later calls; which changes such an update carries was not read in its source. In the third and fourth release runs it cleared one net of four or five (``capture_clk``) and left the others exactly as they were. Two trials on the third release run's trunk database showed it:
 
 - the first stray routed alone, once more and then a third time in the same session, with the second-round blockage over its M2 wire (checked in the database before each call): the same wire came back each time, with 0 markers;
 - the three straying nets routed in a fresh session, with only their own windows open and the other trunk nets' shapes below M6 (0.05 um wider all round) as the only other openings: the router routed every trunk net again, inside the closed windows, and had 5,842 markers at 60% of its first pass, so the trial was stopped.
 
-A round that works needs a fresh session in which the other trunk nets are frozen. The trunk stage now runs each further round so (up to three rounds in all): a fresh session routes the straying nets with only their own windows open, while the other trunk nets are held like every other net, their wires detached and their shapes from M2 up given to the router as blockages, with the first round's pin access kept (``-no_pin_access``). Trial on the fourth release run's trunk database (``11_trunk``, 24 shapes in 4 nets): the second round routed the 4 nets with 0 markers, left the other 122 trunk nets unchanged, and the rule report then found 0 trunk shapes off M6 and M7 (2,504.0 um on M6, 2,953.0 um on M7, 224.1 um on M1 to M5 inside the pin windows). Two earlier forms of the round crashed the router while it wrote its pin access back, and one in which the frozen nets stayed attached lost their wires, since the router clears the wires of held nets. No release run has yet gone from that database through the full route, the ECO round and sign-off.
+A round that works needs a fresh session in which the other trunk nets are frozen. The trunk stage now runs each further round so (up to three rounds in all): a fresh session routes the straying nets with only their own windows open, while the other trunk nets are held like every other net, their wires detached and their shapes from M2 up given to the router as blockages, with the first round's pin access kept (``-no_pin_access``). Trial on the fourth release run's trunk database (``11_trunk``, 24 shapes in 4 nets): the second round routed the 4 nets with 0 markers, left the other 122 trunk nets unchanged, and the rule report then found 0 trunk shapes off M6 and M7 (2,504.0 um on M6, 2,953.0 um on M7, 224.1 um on M1 to M5 inside the pin windows). Two earlier forms of the round crashed the router while it wrote its pin access back, and one in which the frozen nets stayed attached lost their wires, since the router clears the wires of held nets. The fifth release run is the first to use it (below).
 
 First run, commit 9059c2c
 -------------------------
@@ -115,11 +115,20 @@ Its figures: setup +8.0 / +175.2 / +249.7 ps at SS / TT / FF (worst at SS ``u_cs
 
 The setup margin at SS fell from +30.7 ps to +8.0 ps at the same endpoint. Read with ``report_checks -to u_csr.stage_data[166]/D`` on both final databases with their extracted SS parasitics, it is the same path through the same cells from ``u_csr.addr[0]``: the capture clock arrives within 0.5 ps of the third run's and the launch clock 1.5 ps later, while the data arrives 22.2 ps later, 12.9 ps of it at the NAND2 ``_106639_`` that drives a long net and 5.9 ps at the AND2 ``_094985_``. Cells and sizes are the same, so the difference lies in the routed wires and their loads, which were not compared net by net; no run since has tried to win the margin back.
 
+Fifth run, commit 5776233
+--------------------------
+
+Started 00:00 UTC, GDS at 01:18, sign-off done at 01:41, our own checks at 02:07 and the hand-off folder at 02:15. The flow was the fourth run's up to the trunk stage (the same synthesis, placement, tree with the same four leaf splits, and global route). The trunk stage's first round left 25 shapes in 5 nets, as in the fourth run; its second round, in a fresh session with the other 121 trunk nets frozen, routed the 5 nets with 0 markers and left 0 shapes outside the pin windows, and no third round was needed. The full route kept the trunk (0 shapes on ``13_final``), and the routed database read +5.0 ps of setup and -0.3 ps of hold in the ECO stage's report before the ECO round, which buffered 5 scan inputs and 4 scan outputs, split no clock leaf, changed 72 nets and ended with 0 markers. The trunk had 0 shapes on the final database too.
+
+Sign-off: **SIGNOFF PASS**, 27 checks passed, with the record renewed (N/A). The lock comparison was not applicable in the clone's folder; ``signoff run --only lock`` on the working copy at 5776233 passed (2 of 2 items).
+
+Its figures: setup +4.9 / +175.1 / +249.1 ps at SS / TT / FF (worst at SS ``u_csr.stage_data[175]/D``, in the staged profile of the CSR), hold +10.3 / +16.6 / +10.1 ps, clock-pin slew 54.6 ps at TT, clock skew 101 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,850 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,896 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control, with the same four survivors. Every one of our own checks passed: the rule report (0 shapes on 1,545 reserved tracks, 0 trunk shapes off M6 and M7 with 2,505.4 um of trunk on M6 and 2,953.3 um on M7, 0 padding misses), Vt mix (16 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 106.3 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.503 of 17.47 mW) and the scan shift of all nine chains. ``make handoff`` built the hand-off folder in 7 minutes (35 files); its LEF check found 0 of 1,545 reserved tracks covered, its rule report passed, and plain OpenSTA on the folder alone gave sign-off's +4.9 ps of setup and +10.3 ps of hold in ``func`` at SS.
+
 Not run or not checked
 ----------------------
 
-- No run is a complete release run: the first failed clocks and record, the second hold, the third clocks by 1.6 ps, and the fourth passed sign-off but missed the trunk rule in our rule report.
-- The clock trunk rule (``signoff/pending``): 24 shapes on the routed database of the first two runs, 129 on the second run's final database, 11 on the third's and 24 on the fourth's. The trunk stage's second round works inside the first round's blockages (above).
-- Mutant survivors in all four runs, all of them tried: 15 (the ACS clock gate's test enable, no effect at the RTL ports, all 12 runs pass with ``scan_en`` at 0 and at 1), 26 (``state == S_WRITE`` stuck at 1 in ``stats_lost``; it adds only an SRAM read whose data nothing uses, and the new ``stats_follow`` check of a write cut by a merge start fails on two broken retries but not on it), 29 (``apb_turn`` left clear after a grant, so APB map reads win more often and their waits only get shorter, while the bench bounds them at 6 ``apb_pclk`` edges) and 108 (the settle counter, which matters only if a request is still high 16 cycles after a core reset, and the APB side drops it before then).
+- Only the fifth run is a complete release run: the first failed clocks and record, the second hold, the third clocks by 1.6 ps, and the fourth passed sign-off but missed the trunk rule in our rule report.
+- The clock trunk rule: 24 shapes on the routed database of the first two runs, 129 on the second run's final database, 11 on the third's, 24 on the fourth's and 0 on the fifth's. An ECO round that inserts clock buffers can still move trunk wires, as in the second run; no later run split a leaf in its ECO round.
+- Mutant survivors in all five runs, all of them tried: 15 (the ACS clock gate's test enable, no effect at the RTL ports, all 12 runs pass with ``scan_en`` at 0 and at 1), 26 (``state == S_WRITE`` stuck at 1 in ``stats_lost``; it adds only an SRAM read whose data nothing uses, and the new ``stats_follow`` check of a write cut by a merge start fails on two broken retries but not on it), 29 (``apb_turn`` left clear after a grant, so APB map reads win more often and their waits only get shorter, while the bench bounds them at 6 ``apb_pclk`` edges) and 108 (the settle counter, which matters only if a request is still high 16 cycles after a core reset, and the APB side drops it before then).
 - The hand-off folder's timing reports come from the views sessions, which read the SDC before the parasitics, so their reference registers can differ from sign-off's. Their ``func`` hold at SS read 2.7 ps below sign-off's on the third routed run, and within 0.1 ps of it on the second and third release runs. The stand-alone SDC is written in sign-off's order.
-- The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the fourth run's final database, and so were the global-route table, the rule report excerpt, the congestion map (``congestion.jpg``), the trunk picture (``trunk.jpg``) and the routed picture (``route.jpg``). Sign-off's worst setup there is +8.0 ps at SS and its worst hold +10.1 ps at FF. The second run's worst paths showed the hold miss, -7.5 ps at ``u_csr.stage_data[20]/SI``, and +0.1 to +2.9 ps at three more scan inputs behind the two leaves that its ECO round split.
+- The worst-path excerpts in ``excerpts/release_setup_ss.txt`` and ``excerpts/release_hold_ff.txt`` were made by ``scripts/worst_paths.tcl`` on the fifth run's final database, and so were the global-route table, the rule report excerpt, the congestion map (``congestion.jpg``), the trunk picture (``trunk.jpg``) and the routed picture (``route.jpg``). Sign-off's worst setup there is +4.9 ps at SS and its worst hold +10.1 ps at FF. The second run's worst paths showed the hold miss, -7.5 ps at ``u_csr.stage_data[20]/SI``, and +0.1 to +2.9 ps at three more scan inputs behind the two leaves that its ECO round split.

@@ -4,18 +4,21 @@ Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes t
 
 ![Routed design, signal and clock wires over the ten SRAMs](runs/route.jpg)
 
-The picture is the fourth release run's final database. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`.
+The picture is the fifth release run's final database. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`.
 
-Release 1.0 is commit b3097e9, and it is **not complete**: it passes sign-off, and it misses one product rule that our own rule report checks. The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one `make signoff` from a clean checkout of one commit, left on it to the end, passes sign-off and every one of our own checks. Four such runs were made (`runs/signoff_release.rst`):
+Release 1.0 is commit 5776233, **signed off**. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of it with an empty build folder, left on it to the end, gave SIGNOFF PASS (27 checks passed, the record renewed), every one of our own checks passed, and `make handoff` then built the hand-off folder. In the clone the lock comparison was not applicable; `signoff run --only lock` on the working copy at 5776233 passed. The commits after 5776233 change records, documents and comments only.
+
+The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one such run passes sign-off and every one of our own checks. Five release runs were made (`runs/signoff_release.rst`):
 
 - 9059c2c failed sign-off on clock-pin slew (84.9 ps at TT on a long `csr_clk` leaf) and on the record (cell area and timed endpoints moved with the registered APB access),
 - 6dd0c0f, with the leaf split in the ECO round and the record renewed, failed hold by 7.5 ps at FF on one scan path behind a split leaf, and passed the other 26 checks,
 - 79842ed, with the split moved into the tree stage, failed clock-pin slew by 1.6 ps on 8 pins of another `map_clk` leaf (61.6 ps at TT), and passed the other 26 checks,
-- b3097e9, with the tree stage splitting every leaf over 45 ps on estimated wires, gave **SIGNOFF PASS** (27 checks passed, the record renewed; in the clone the lock comparison was not applicable, and `signoff run --only lock` on the working copy at b3097e9 passed). Every one of our own checks passed but the rule report, which found 24 shapes (2.07 um) of core clock trunk wire off M6 and M7.
+- b3097e9, with the tree stage splitting every leaf over 45 ps on estimated wires, passed sign-off, and our rule report found 24 shapes (2.07 um) of core clock trunk wire off M6 and M7,
+- 5776233, whose trunk stage routes straying trunk nets again in a fresh session with the other trunk nets frozen, passed sign-off and every one of our own checks, with 0 trunk shapes off M6 and M7.
 
-The trunk rule is a product rule of the requirements (trunk wire only on M6 and M7), so the release stays open on it, in `signoff/pending`. The commits after b3097e9 change records and documents, and one flow input: commit after 6b97bc6 makes the trunk stage's second round work (a fresh session with the other trunk nets frozen), which left 0 trunk shapes off M6 and M7 on the fourth release run's trunk database in a trial; no release run has proven it yet. The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
+The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
-The table gives the fourth release run (b3097e9), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
+The table gives the fifth release run (5776233), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -27,24 +30,24 @@ The table gives the fourth release run (b3097e9), from `build/signoff/edenton_md
 | Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | `signoff` size and placement |
 | Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 (152.604 x 243.000 um) | `signoff` goals |
 | Utilization of the frozen core | start at 52% (at freeze) | 54.5% placed | `signoff` placement |
-| Setup slack, func, SS / TT / FF | 0 | +8.0 ps / +175.2 ps / +249.7 ps | `signoff` slack, extracted, 5% OCV |
-| Hold slack, func, SS / TT / FF | 0 | +12.3 ps / +17.1 ps / +10.1 ps | `signoff` slack |
-| Setup and hold slack, shift, SS | 0 | +7423.5 ps / +12.3 ps | `signoff` slack |
-| Clock-pin slew at TT; skew and insertion at SS | 60 ps slew | 55.1 ps; 101 ps, 267 ps | `signoff` clocks |
+| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | `signoff` slack, extracted, 5% OCV |
+| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | `signoff` slack |
+| Setup and hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | `signoff` slack |
+| Clock-pin slew at TT; skew and insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | `signoff` clocks |
 | Static IR drop at 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | `signoff` ir |
-| Router and DRC markers | 0 | 0, 0 (and 40,508 in the classes that stock blocks break) | `signoff` routing and drc |
+| Router and DRC markers | 0 | 0, 0 (and 40,850 in the classes that stock blocks break) | `signoff` routing and drc |
 | Power, workload at TT | reported | 76.4 mW, 65.5 mW of it the SRAM estimate | `signoff` power |
 | Reserved M6 and M7 tracks free of shapes | 0 | 0 signal shapes on 1,545 tracks | `scripts/rule_report.py` |
-| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 24 shapes, 2.07 um of wire (missed, `signoff/pending`) | `scripts/rule_report.py` |
+| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 0 shapes, 0.00 um of wire (2,505.4 um on M6, 2,953.3 um on M7) | `scripts/rule_report.py` |
 | Padding of cells with five or more signal pins | 0 misses | 8684 placed cells with five or more signal pins, 0 sides with less than one free site (limit 0) | `scripts/rule_report.py` |
 | SLVT share of cells | at most 32% | 16 cells, 0.0% | `scripts/vt_mix.py` |
 | Idle-to-full-load standard-cell power | at most 15% | 8.6% (1.5030 of 17.4700 mW, limit 15%) | `scripts/idle_power` |
 | Scan chains shift | all shift | 9 of 9 chains shift, PASS | `scripts/scan_shift` on the routed netlist |
 | No control output unknown after reset (Icarus, four-state) | 0 | PASS | `scripts/xcheck` |
 
-Closed since the third routed run: the APB access path into the statistics SRAMs (registered beside them, +8 to +31 ps of setup at SS in the release runs, with one ECO round), clock-pin slew (leaves split in the tree stage), the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
+Closed since the third routed run: the APB access path into the statistics SRAMs (registered beside them, +5 to +31 ps of setup at SS in the release runs, with one ECO round), clock-pin slew (leaves split in the tree stage), the clock trunk on M6 and M7 only, the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
 
-Open: the clock trunk on M6 and M7 only (24 shapes and 2.07 um of wire in the fourth release run, against 507 and 65.3 um in the third routed run; `signoff/pending`, and `runs/signoff_release.rst` for what was tried, including why the trunk stage's second round does not work as written), a setup margin of only +8.0 ps at SS in the fourth release run (+23 to +31 ps in the first three), and four mutants that no port-visible test separates (`runs/signoff_release.rst`).
+Weaknesses that stay: a setup margin of only +4.9 ps at SS in the release run (+23 to +31 ps in the first three release runs, +8.0 ps in the fourth), at `u_csr.stage_data[175]/D` in the staged profile of the CSR; an ECO round that splits a clock leaf can move trunk wires off M6 and M7, as in the second release run, and nothing but the rule report would catch it; the SRAM timing and power rest on typical-only views and an estimate of 4 mW per SRAM; and four mutants that no port-visible test separates (`runs/signoff_release.rst`).
 
 ## RTL freeze
 
@@ -89,4 +92,4 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
 It runs the model's tests, `signoff run signoff/edenton_mds.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and our floorplan, scan and four-state checks.
 
-`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses that sign-off does not judge stand in `signoff/pending` with their figures. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
+`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses that sign-off does not judge stand in `signoff/pending` with their figures; it holds none since the fifth release run. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
