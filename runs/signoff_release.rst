@@ -118,7 +118,7 @@ The setup margin at SS fell from +30.7 ps to +8.0 ps at the same endpoint. Read 
 Fifth run, commit 5776233
 --------------------------
 
-Started 00:00 UTC, GDS at 01:18, sign-off done at 01:41, our own checks at 02:07 and the hand-off folder at 02:15. The flow was the fourth run's up to the trunk stage (the same synthesis, placement, tree with the same four leaf splits, and global route). The trunk stage's first round left 25 shapes in 5 nets, as in the fourth run; its second round, in a fresh session with the other 121 trunk nets frozen, routed the 5 nets with 0 markers and left 0 shapes outside the pin windows, and no third round was needed. The full route kept the trunk (0 shapes on ``13_final``), and the routed database read +5.0 ps of setup and -0.3 ps of hold in the ECO stage's report before the ECO round, which buffered 5 scan inputs and 4 scan outputs, split no clock leaf, changed 72 nets and ended with 0 markers. The trunk had 0 shapes on the final database too.
+Started 00:00 UTC, GDS at 01:18, sign-off done at 01:41, our own checks at 02:07 and the hand-off folder at 02:15. Up to the trunk stage it matched the fourth run wherever the two were compared: the same synthesized cell count, the same four leaf splits in the tree stage and the same first-round trunk strays. The trunk stage's first round left 25 shapes in 5 nets, as in the fourth run; its second round, in a fresh session with the other 121 trunk nets frozen, routed the 5 nets with 0 markers and left 0 shapes outside the pin windows, and no third round was needed. The full route kept the trunk (0 shapes on ``13_final``), and the routed database read +5.0 ps of setup and -0.3 ps of hold in the ECO stage's report before the ECO round, which buffered 5 scan inputs and 4 scan outputs, split no clock leaf, changed 72 nets and ended with 0 markers. The trunk had 0 shapes on the final database too.
 
 Sign-off: **SIGNOFF PASS**, 27 checks passed, with the record renewed (N/A). The lock comparison was not applicable in the clone's folder; ``signoff run --only lock`` on the working copy at 5776233 passed (2 of 2 items).
 
