@@ -206,6 +206,9 @@ check-cases:
 	! scripts/xcheck tests/cases/checks/xcheck_unreset.v
 	scripts/check_lef.py tests/cases/checks/lef_open.lef
 	! scripts/check_lef.py tests/cases/checks/lef_covered.lef
+	! scripts/check_lef.py tests/cases/checks/lef_pin_covered.lef
+	! scripts/check_lef.py tests/cases/checks/lef_pin_crowded.lef
+	! scripts/check_lef.py tests/cases/checks/lef_no_supply.lef
 	$(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/clean.odb
 	for case in bad_tracks bad_trunk bad_padding; do \
 	  ! $(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/$$case.odb || exit 1; done

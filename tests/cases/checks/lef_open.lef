@@ -17,9 +17,27 @@ MACRO edenton_mds
         RECT  0.000 1.000 0.300 1.024 ;
     END
   END core_clk
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT  0.100 0.100 0.260 1.948 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT  0.500 0.100 0.660 1.948 ;
+    END
+  END VSS
   OBS
     LAYER M5 ;
-     RECT  0.000 0.000 2.048 2.048 ;
+     RECT  0.000 0.000 2.048 0.928 ;
+     RECT  0.372 0.928 2.048 1.096 ;
+     RECT  0.000 1.096 2.048 2.048 ;
     LAYER M6 ;
      RECT  0.000 0.000 2.048 0.160 ;
      RECT  0.000 0.256 2.048 0.416 ;
@@ -38,6 +56,8 @@ MACRO edenton_mds
      RECT  1.280 0.000 1.440 2.048 ;
      RECT  1.536 0.000 1.696 2.048 ;
      RECT  1.792 0.000 1.952 2.048 ;
+    LAYER M9 ;
+     RECT  1.660 0.000 2.048 2.048 ;
   END
 END edenton_mds
 END LIBRARY
