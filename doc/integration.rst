@@ -329,7 +329,7 @@ Hand-off folder
    * - Path
      - Contents
    * - ``edenton_mds.gds``, ``edenton_mds.lef``
-     - layout and abstract, the abstract open on every reserved M6 and M7 track
+     - layout and abstract, the abstract open on every reserved M6 and M7 track and around every pin
    * - ``edenton_mds.v``, ``edenton_mds_power.v``
      - netlist, and netlist with supply connections
    * - ``liberty/``
@@ -345,4 +345,4 @@ Hand-off folder
    * - ``rule_report.txt``
      - reserved tracks, clock trunk, padding and idle power, each with the database it was measured on
 
-The abstract obstructs M1 to M9 over the whole block except the reserved M6 and M7 tracks, each left open by its half width and spacing (0.048 um either side of the centre). ``scripts/check_lef.py`` fails on an abstract whose obstruction covers one.
+The abstract obstructs M1 to M9 over the whole block except the reserved M6 and M7 tracks, each left open by its half width and spacing (0.048 um either side of the centre), and except the pins. The supply pins are open on M9, where the obstruction keeps 1.000 um clear of every VDD and VSS strap, and each signal pin is left open on its own layer (M4 or M5) with 0.072 um around it. Each clearance is the widest spacing of its layer in the technology LEF, because the kit sets ``USEMINSPACING OBS OFF`` and the obstruction then counts as wide metal. ``scripts/check_lef.py`` fails on an abstract whose obstruction covers a reserved track or comes within that clearance of a pin, and on one without the VDD and VSS pins.

@@ -109,9 +109,95 @@ proc lef_rect {rect dbu} {
   format "     RECT  %s ;" [lmap value $rect { format %.3f [expr {double($value) / $dbu}] }]
 }
 
+# Slabs run across the given axis, and slabs whose open spans match are merged.
+proc cut_rect {rect holes axis} {
+  set other [expr {1 - $axis}]
+  set inside {}
+  foreach hole $holes {
+    set clipped [list [expr {max([lindex $hole 0], [lindex $rect 0])}] [expr {max([lindex $hole 1], [lindex $rect 1])}] \
+      [expr {min([lindex $hole 2], [lindex $rect 2])}] [expr {min([lindex $hole 3], [lindex $rect 3])}]]
+    if {[lindex $clipped 0] < [lindex $clipped 2] && [lindex $clipped 1] < [lindex $clipped 3]} {
+      lappend inside $clipped
+    }
+  }
+  if {$inside eq {}} {
+    return [list $rect]
+  }
+  set edges [list [lindex $rect $axis] [lindex $rect $axis+2]]
+  foreach hole $inside {
+    lappend edges [lindex $hole $axis] [lindex $hole $axis+2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set slabs {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set covered {}
+    foreach hole $inside {
+      if {[lindex $hole $axis] <= $low && [lindex $hole $axis+2] >= $high} {
+        lappend covered [list [lindex $hole $other] [lindex $hole $other+2]]
+      }
+    }
+    set spans {}
+    set start [lindex $rect $other]
+    foreach span [lsort -integer -index 0 $covered] {
+      if {[lindex $span 0] > $start} {
+        lappend spans [list $start [lindex $span 0]]
+      }
+      set start [expr {max($start, [lindex $span 1])}]
+    }
+    if {$start < [lindex $rect $other+2]} {
+      lappend spans [list $start [lindex $rect $other+2]]
+    }
+    if {$slabs ne {} && [lindex $slabs end 2] eq $spans} {
+      lset slabs end 1 $high
+    } else {
+      lappend slabs [list $low $high $spans]
+    }
+  }
+  set pieces {}
+  foreach slab $slabs {
+    lassign $slab low high spans
+    foreach span $spans {
+      set piece $rect
+      lset piece $axis $low
+      lset piece $axis+2 $high
+      lset piece $other [lindex $span 0]
+      lset piece $other+2 [lindex $span 1]
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+
 set handle [open $views/edenton_mds.lef]
 set lines [split [read $handle] "\n"]
 close $handle
+
+# PIN CLEARANCE IN THE ABSTRACT
+# The abstract also obstructs every pin layer over the whole block, the supply straps on M9 among
+# them. Each pin shape is cut out of the obstruction on its own layer with the layer's widest
+# spacing around it. The kit sets USEMINSPACING OBS OFF, so a router spaces to the obstruction
+# beside a pin by its real width, and the wide-metal rule applies.
+set span [expr {max([$die dx], [$die dy])}]
+set holes {}
+set clearances {}
+set pin ""
+foreach line $lines {
+  set words [regexp -inline -all {\S+} $line]
+  switch -- [lindex $words 0] {
+    PIN { set pin [lindex $words 1] }
+    OBS { set pin "" }
+    LAYER { set layer_name [lindex $words 1] }
+    RECT {
+      if {$pin ne ""} {
+        set spacing [[[ord::get_db_tech] findLayer $layer_name] getSpacing $span $span]
+        dict set clearances $layer_name $spacing
+        set rect [lmap value [lrange $words end-4 end-1] { expr {round($value * $dbu)} }]
+        dict lappend holes $layer_name [lmap value $rect sign {-1 -1 1 1} { expr {$value + $sign * $spacing} }]
+      }
+    }
+  }
+}
+
 set edited {}
 set in_obstruction 0
 set layer_name ""
@@ -123,35 +209,58 @@ foreach line $lines {
     END { set in_obstruction 0 }
     LAYER { set layer_name [lindex $words 1] }
   }
-  if {!$in_obstruction || [lindex $words 0] ne "RECT" || ![dict exists $reserved $layer_name]} {
+  if {!$in_obstruction || [lindex $words 0] ne "RECT" ||
+      (![dict exists $reserved $layer_name] && ![dict exists $holes $layer_name])} {
     lappend edited $line
     continue
   }
-  lassign [dict get $reserved $layer_name] vertical first pitch keep_out
   set rect [lmap value [lrange $words 1 4] { expr {round($value * $dbu)} }]
-  lassign [expr {$vertical ? {0 2} : {1 3}}] low_index high_index
-  set start [lindex $rect $low_index]
-  set high [lindex $rect $high_index]
-  set group [expr {max(0, ($start - $keep_out - $first - 3 * $pitch) / (4 * $pitch))}]
-  while {[set centre [expr {$first + (4 * $group + 3) * $pitch}]] - $keep_out < $high} {
-    if {$centre + $keep_out > $start} {
-      if {$centre - $keep_out > $start} {
-        set piece $rect
-        lset piece $low_index $start
-        lset piece $high_index [expr {$centre - $keep_out}]
-        lappend edited [lef_rect $piece $dbu]
+  set pieces [list $rect]
+  if {[dict exists $reserved $layer_name]} {
+    set pieces {}
+    lassign [dict get $reserved $layer_name] vertical first pitch keep_out
+    lassign [expr {$vertical ? {0 2} : {1 3}}] low_index high_index
+    set start [lindex $rect $low_index]
+    set high [lindex $rect $high_index]
+    set group [expr {max(0, ($start - $keep_out - $first - 3 * $pitch) / (4 * $pitch))}]
+    while {[set centre [expr {$first + (4 * $group + 3) * $pitch}]] - $keep_out < $high} {
+      if {$centre + $keep_out > $start} {
+        if {$centre - $keep_out > $start} {
+          set piece $rect
+          lset piece $low_index $start
+          lset piece $high_index [expr {$centre - $keep_out}]
+          lappend pieces $piece
+        }
+        set start [expr {$centre + $keep_out}]
+        incr openings
       }
-      set start [expr {$centre + $keep_out}]
-      incr openings
+      incr group
     }
-    incr group
+    if {$start < $high} {
+      lset rect $low_index $start
+      lappend pieces $rect
+    }
   }
-  if {$start < $high} {
-    lset rect $low_index $start
-    lappend edited [lef_rect $rect $dbu]
+  foreach piece $pieces {
+    if {[dict exists $holes $layer_name]} {
+      set cut [cut_rect $piece [dict get $holes $layer_name] 0]
+      set across [cut_rect $piece [dict get $holes $layer_name] 1]
+      if {[llength $across] < [llength $cut]} {
+        set cut $across
+      }
+    } else {
+      set cut [list $piece]
+    }
+    foreach part $cut {
+      lappend edited [lef_rect $part $dbu]
+    }
   }
 }
 set handle [open $views/edenton_mds.lef w]
 puts -nonewline $handle [join $edited "\n"]
 close $handle
 puts "views: the abstract leaves $openings reserved M6 and M7 track openings"
+dict for {layer_name shapes} $holes {
+  puts [format "views: the abstract clears %d pin shapes on %s by %.3f um" [llength $shapes] $layer_name \
+    [expr {double([dict get $clearances $layer_name]) / $dbu}]]
+}
