@@ -163,6 +163,7 @@ check-floorplan-edge: $(BUILD)/synth.v
 	  { echo "check_floorplan failed a reserved item that the case left intact"; exit 1; }
 
 include flow/backend.mk
+include eco/backend.mk
 
 # CI
 # The landing check: model tests, the bench with coverage and mutants, the flow through
@@ -181,7 +182,8 @@ ci:
 CHECKS_DB ?= $(BUILD)/final.odb
 .PHONY: checks check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan check-cases check-idle-case \
   check-handoff-case signoff
-checks: check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan
+# The rule report runs after the idle-power check, whose measured ratio it shows.
+checks: check-vt check-x check-x-netlist check-clocks check-idle-power check-rules check-scan
 check-vt: $(CHECKS_DB)
 	$(ODB_SCRIPT) scripts/vt_mix.py $(CHECKS_DB)
 check-x:
@@ -248,13 +250,15 @@ signoff:
 
 # HAND-OFF
 # One folder for the chip team, built from the final database, its views and the last sign-off run.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 HANDOFF_MODES := func shift
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC)/$(mode)_$(corner).sdc))
 HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(mode)_slow_check.slack.rpt)
 HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/edenton_mds_$(corner).spef)
-IDLE_RESULT := build/checks/idle_power/result.txt
+CHECKS_OUT ?= build/checks
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+IDLE_RESULT := $(CHECKS_OUT)/idle_power/result.txt
 .PHONY: handoff
 
 # The stand-alone SDC of each mode and corner, and the slack it gives beside the project's.
@@ -273,9 +277,9 @@ $(HANDOFF_SDC)/%_slow_check.slack.rpt: $(HANDOFF_SDC)/%_slow.sdc
 	cmp $(HANDOFF_SDC)/$*_slow_write.slack.rpt $@ || (echo "$*: the stand-alone SDC gives other slack than constraints/$*.sdc"; false)
 
 # The full rule report. A failing rule still writes it, with its verdict at the end.
-RULE_REPORT := build/checks/rule_report.txt
+RULE_REPORT ?= $(CHECKS_OUT)/rule_report.txt
 $(RULE_REPORT): $(BUILD)/final.odb scripts/rule_report.py $(wildcard $(IDLE_RESULT))
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_OUT)
 	rm -f $@
 	$(ODB_SCRIPT) scripts/rule_report.py --out $@ $(BUILD)/final.odb > $(LOGS)/rule_report.log 2>&1 \
 	  || test -s $@ || (tail $(LOGS)/rule_report.log; false)
@@ -284,7 +288,7 @@ $(RULE_REPORT): $(BUILD)/final.odb scripts/rule_report.py $(wildcard $(IDLE_RESU
 # The folder is timed once more in plain OpenSTA, from its own files and the kit's Liberty only.
 handoff: final gds views $(HANDOFF_SPEF) $(HANDOFF_SDC_FILES) $(HANDOFF_SDC_CHECKS) $(RULE_REPORT)
 	scripts/check_lef.py $(VIEWS)/edenton_mds.lef
-	python3 scripts/handoff.py --flow $(BUILD) --signoff build/signoff/$(TOP) --rules $(RULE_REPORT) --out $(HANDOFF)
+	python3 scripts/handoff.py --flow $(BUILD) --signoff $(HANDOFF_SIGNOFF) --rules $(RULE_REPORT) --out $(HANDOFF)
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_EXPECT=$(HANDOFF_SDC)/$${mode}_slow_write.slack.rpt \
 	    sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(LOGS)/handoff_sta_$$mode.log 2>&1; \

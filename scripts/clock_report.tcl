@@ -2,7 +2,7 @@ source [file dirname [info script]]/../flow/config.tcl
 set database $::env(CHECK_DB)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set out_dir build/checks/clock
+set out_dir [expr {[info exists ::env(CHECKS_OUT)] ? $::env(CHECKS_OUT) : "build/checks"}]/clock
 file mkdir $out_dir
 if {![file exists $database]} {
   puts "clock_report: FAIL, $database not found"

@@ -56,7 +56,7 @@ if not all(os.path.isfile(path) for path in ir_logs + [signoff_report]):
 database_hash = sha256_of(database)
 database_name = f"{database} (link to {os.readlink(database)})" if os.path.islink(database) else database
 signoff = json.load(open(signoff_report))
-signed_hash = signoff.get("inputs", {}).get("build/flow/final.odb")
+signed_hash = signoff.get("inputs", {}).get(os.path.normpath(database))
 if signed_hash != database_hash:
     fail(f"{signoff_report} was run on final.odb {signed_hash}, not on this one ({database_hash})")
 

@@ -13,7 +13,7 @@ TRUNK_LAYERS = ("M6", "M7")
 TRUNK_CUT = "V6"
 STACK_HALO_UM = 1.0
 CLOCK_PORT = "core_clk"
-IDLE_RESULT = "build/checks/idle_power/result.txt"
+IDLE_RESULT = os.path.join(os.environ.get("CHECKS_OUT", "build/checks"), "idle_power/result.txt")
 
 parser = argparse.ArgumentParser(usage="openroad -python scripts/rule_report.py [--out REPORT] DATABASE.odb")
 parser.add_argument("database")

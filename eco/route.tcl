@@ -1,0 +1,192 @@
+source flow/config.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+source flow/padding.tcl
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONNECTIONS BEFORE
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# NETLIST EDITS
+# Written by eco/cones.py: the new cells of the patched netlist and the register inputs that
+# they drive.
+set disconnected {}
+foreach line [split [string trim [read [open $build/cones.tcl]]] "\n"] {
+  if {[regexp {^\[\[\$block findInst \{(.*)\}\] findITerm (\w+)\] disconnect$} $line -> name pin]} {
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      lappend disconnected $net
+    }
+  }
+  eval $line
+}
+
+# DEAD CELLS
+# The old cones lose their loads one by one, from the register inputs backwards.
+proc loads {net} {
+  set count [$net getBTermCount]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set removed {}
+set work $disconnected
+while {[llength $work] > 0} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  if {[$net isSpecial] || [loads $net] > 0} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]
+      || [regexp {^(DFF|SDF|ICG|TIE)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set busy 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+      set busy 1
+    }
+  }
+  if {$busy} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend work [$iterm getNet]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $removed] cells without loads removed"
+
+# SETUP MARGIN
+# The release's worst path at the slow corner (to u_csr.stage_data[175]) crosses the block on one
+# 145 um net from place3997 to the NAND2 _106639_, whose far end reads a slew of 170 ps and 54 ps
+# of wire delay. A repeater at the middle of that net splits the wire.
+set driver [$block findInst place3997]
+set load [$block findInst _106639_]
+if {$driver eq "NULL" || $load eq "NULL"} {
+  error "eco: the path through place3997 and _106639_ is not in this database"
+}
+set long_net [[$driver findITerm Y] getNet]
+set x [expr {([lindex [$driver getLocation] 0] + [lindex [$load getLocation] 0]) / 2.0 / $dbu}]
+set y [expr {([lindex [$driver getLocation] 1] + [lindex [$load getLocation] 1]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$long_net getName]] -location [list $x $y] \
+  -buffer_name eco_repeater -net_name eco_repeater_net
+report_checks -path_delay max -through [get_pins _106639_/Y] -format end
+
+# PLACEMENT
+# A new cell starts at the middle of the cells that it connects to. Every start cell is locked,
+# so legalization moves only the new ones.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [dict exists $start_cells [$peer getName]]} {
+        lappend xs [lindex [$peer getLocation] 0]
+        lappend ys [lindex [$peer getLocation] 1]
+      }
+    }
+  }
+  if {[llength $xs] > 0} {
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  }
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# FILL AND ROUTE
+set fill_masters {}
+foreach vt $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_[string map {VT ""} $vt]
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: [detailed_route_num_drvs] violations after detailed route"
+write_db $build/1_eco.odb
