@@ -163,10 +163,12 @@ check-floorplan-edge: $(BUILD)/synth.v
 	  { echo "check_floorplan failed a reserved item that the case left intact"; exit 1; }
 
 include flow/backend.mk
+include eco/eco.mk
 
 # CI
 # The landing check: model tests, the bench with coverage and mutants, the flow through
-# placement with its reports, sign-off's early check, and our floorplan and four-state checks.
+# placement with its reports, sign-off's early check, our floorplan and four-state checks, and
+# the ECO's bench on its patched copy.
 ci:
 	/usr/bin/python3 -m pytest -q model/test_model.py
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
@@ -174,7 +176,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
 	scripts/xcheck
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml --only design,bench -j $(THREADS) --out build/signoff/ci_eco
+	@echo "ci: 8 passed, 0 failed"
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final database unless told otherwise.
