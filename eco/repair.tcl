@@ -52,24 +52,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The round of the release flow, except that a cell is resized only within its footprint and
-# every cell that was there before is locked, so that no cell of the released layout moves. The
-# clock tree is left as it is.
-repair_design -match_cell_footprint
-repair_timing -setup -repair_tns 100 -max_utilization 80 -match_cell_footprint -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -max_utilization 80 -match_cell_footprint -skip_buffer_removal
-
+# The round of the release flow, except that every cell of the released layout is held, so that
+# none of them is resized, moved or removed, and the clock tree is left as it is. The ECO's own
+# cells can be resized and moved.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_masters $name]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* $name]} {
+    $inst setDoNotTouch 1
     $inst setPlacementStatus LOCKED
-    lappend locked $name
+    lappend locked $inst
   }
 }
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_utilization 80 -skip_buffer_removal
 detailed_placement
-foreach name $locked {
-  [$block findInst $name] setPlacementStatus PLACED
+foreach inst $locked {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 

@@ -102,6 +102,9 @@ while {[llength $work] > 0} {
   odb::dbNet_destroy $net
 }
 puts "eco: [llength $removed] cells without loads removed"
+set handle [open $reports/eco_removed.txt w]
+puts $handle [join [lsort $removed] "\n"]
+close $handle
 
 # SETUP MARGIN
 # The release's worst path at the slow corner (to u_csr.stage_data[175]) crosses the block on one
@@ -155,7 +158,21 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# NEW LOGIC
+# The copied cones come from synthesis without buffers. On placement estimates, with every start
+# cell held, the resizer sizes the new cells and buffers their nets, then legalization places
+# what it added.
 foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+report_checks -path_delay max -format end -group_path_count 5
+detailed_placement
+foreach inst $locked {
+  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
