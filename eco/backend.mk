@@ -31,7 +31,8 @@ $(ECO)/stamp/1_eco: $(ECO)/stamp/cones FORCE
 
 $(ECO)/1_eco.odb: $(ECO)/stamp/1_eco | $(ECO)/cones.tcl
 	ECO_START=$(RELEASE)/final.odb ECO_SPEF=$(RELEASE)/$(RELEASE_STAGE).spef FLOW_BUILD=$(ECO) \
-	  FLOW_SDC=constraints/func.sdc $(OPENROAD) -log $(ECO)/logs/1_eco.log eco/route.tcl > /dev/null
+	  FLOW_SDC=constraints/func.sdc $(OPENROAD) -log $(ECO)/logs/1_eco.log eco/route.tcl \
+	  > $(ECO)/logs/1_eco.out 2>&1 || (tail -3 $(ECO)/logs/1_eco.out; false)
 	@grep "^eco:" $(ECO)/logs/1_eco.log
 
 # REPAIR
@@ -44,7 +45,8 @@ $(ECO)/1_eco.spef: $(ECO)/stamp/2_eco | $(ECO)/1_eco.odb
 
 $(ECO)/2_eco.odb: $(ECO)/stamp/2_eco | $(ECO)/1_eco.spef
 	FLOW_BUILD=$(ECO) FLOW_SDC=constraints/func.sdc FLOW_ECO_FROM=1_eco FLOW_ECO_TO=2_eco \
-	  $(OPENROAD) -log $(ECO)/logs/2_eco.log eco/repair.tcl > /dev/null
+	  $(OPENROAD) -log $(ECO)/logs/2_eco.log eco/repair.tcl \
+	  > $(ECO)/logs/2_eco.out 2>&1 || (tail -3 $(ECO)/logs/2_eco.out; false)
 	@grep "^eco:" $(ECO)/logs/2_eco.log
 
 # TARGETS

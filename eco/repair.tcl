@@ -52,24 +52,34 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The round of the release flow, except that every cell of the released layout is held, so that
-# none of them is resized, moved or removed, and the clock tree is left as it is. The ECO's own
-# cells can be resized and moved.
+# The round of the release flow, except that no cell of the released layout moves or goes, and
+# the clock tree is left as it is. A released cell that the resizer takes to another width gets
+# its master back, since a wider cell would have to move.
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_utilization 80 -skip_buffer_removal
+set reverted 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* $name]} {
-    $inst setDoNotTouch 1
+  if {[string match eco_* $name] || ![dict exists $before_masters $name]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster [dict get $before_masters $name]]
+  if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
+    $inst swapMaster $master
+    incr reverted
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -max_utilization 80 -skip_buffer_removal
+puts "eco: $reverted released cells resized to another width and given their master back"
+report_worst_slack -max
+report_worst_slack -min
 detailed_placement
 foreach inst $locked {
-  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

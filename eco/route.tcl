@@ -123,32 +123,50 @@ insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$long_net getName]
 report_checks -path_delay max -through [get_pins _106639_/Y] -format end
 
 # PLACEMENT
-# A new cell starts at the middle of the cells that it connects to. Every start cell is locked,
-# so legalization moves only the new ones.
+# Each new cell is pulled to the drivers of its inputs and to the loads of its output, with the
+# other new cells where they stand, until the positions settle. A chain of new cells then spreads
+# along its path instead of jumping between the ends. Every start cell is locked, so
+# legalization moves only the new ones.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set new_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    continue
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_cells $inst
+    $inst setPlacementStatus PLACED
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set peer [$other getInst]
-      if {$peer ne $inst && [dict exists $start_cells [$peer getName]]} {
-        lappend xs [lindex [$peer getLocation] 0]
-        lappend ys [lindex [$peer getLocation] 1]
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach inst $new_cells {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set peers {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [$other isOutputSignal] != [$iterm isOutputSignal]} {
+          lappend peers [centre [$other getInst]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend peers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      if {[llength $peers] > 0} {
+        lappend points [list [expr {[tcl::mathop::+ {*}[lmap point $peers { lindex $point 0 }]] / [llength $peers]}] \
+          [expr {[tcl::mathop::+ {*}[lmap point $peers { lindex $point 1 }]] / [llength $peers]}]]
       }
     }
+    if {[llength $points] > 0} {
+      $inst setLocation [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    }
   }
-  if {[llength $xs] > 0} {
-    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  }
-  $inst setPlacementStatus PLACED
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -160,22 +178,49 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # NEW LOGIC
-# The copied cones come from synthesis without buffers. On placement estimates, with every start
-# cell held, the resizer sizes the new cells and buffers their nets, then legalization places
-# what it added.
-foreach inst $locked {
-  $inst setDoNotTouch 1
-}
+# The copied cones come from synthesis without buffers, so the resizer sizes and buffers them on
+# placement estimates. It cannot be kept off the start cells (marking them dont_touch stops it
+# with ODB-0370 when it rebuffers), so a start cell that it resizes to another width gets its
+# master back, and only the new cells and buffers are legalized. The nets of the release keep
+# their extracted parasitics, read again over the estimates.
 estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+set reverted 0
+set swapped 0
+foreach inst $locked {
+  set master [$db findMaster [dict get $start_cells [$inst getName]]]
+  if {[$inst getMaster] ne $master} {
+    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+      $inst swapMaster $master
+      incr reverted
+    } else {
+      incr swapped
+    }
+  }
+}
+puts "eco: $reverted start cells resized to another width and given their master back, $swapped kept at their width"
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max
 report_checks -path_delay max -format end -group_path_count 5
 detailed_placement
 foreach inst $locked {
-  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# The cells that the repairs added take the ECO's prefix, so the frozen comparison can name them.
+set index 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match eco_* [$inst getName]]} {
+    $inst rename eco_buffer_$index
+    incr index
+  }
+}
+puts "eco: $index cells added by the repairs"
 
 # CHANGED NETS
 set changed 0
