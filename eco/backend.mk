@@ -9,7 +9,7 @@ ECO_STAGE := 2_eco
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
 ECO_MAKE = $(MAKE) BUILD=$(ECO) FINAL_STAGE=$(ECO_STAGE) SOURCES="$(ECO_RTL)"
 
-.PHONY: eco-synth eco-layout eco-final eco-checks
+.PHONY: eco-synth eco-release eco-layout eco-final eco-checks
 
 eco-synth: eco-src
 	$(ECO_MAKE) $(ECO)/synth.v
@@ -52,9 +52,12 @@ $(ECO)/2_eco.odb: $(ECO)/stamp/2_eco | $(ECO)/1_eco.spef
 # TARGETS
 # Release 1.0 is built first, with the parasitics that the ECO reads, then the ECO database, its
 # GDS and its views.
-eco-layout:
+# Each step is a prerequisite of the next, so the list of patched sources is read only after
+# eco-src has written it.
+eco-release:
 	$(MAKE) final $(RELEASE)/$(RELEASE_STAGE).spef
-	$(MAKE) eco-synth
+
+eco-layout: eco-release eco-synth
 	$(ECO_MAKE) $(ECO)/$(ECO_STAGE).odb
 
 eco-final: eco-layout
