@@ -323,6 +323,8 @@ Hand-off folder
 
 ``make handoff`` builds ``build/handoff/`` from ``build/flow/final.odb`` after the final database, the GDS and the views, and after ``signoff run`` on the same database. It stops if the sign-off report names another database. ``README.txt`` in the folder gives the database's hash and the hash of every file.
 
+``make handoff-eco`` builds the same folder for release 1.1 in ``build/handoff_eco/``, from ``build/eco/final.odb``, its views, the sign-off run of ``signoff/edenton_mds_eco.toml`` and our checks on that database.
+
 .. list-table::
    :header-rows: 1
 
@@ -346,3 +348,26 @@ Hand-off folder
      - reserved tracks, clock trunk, padding and idle power, each with the database it was measured on
 
 The abstract obstructs M1 to M9 over the whole block except the reserved M6 and M7 tracks, each left open by its half width and spacing (0.048 um either side of the centre), and except the pins. The supply pins are open on M9, where the obstruction keeps 1.000 um clear of every VDD and VSS strap, and each signal pin is left open on its own layer (M4 or M5) with 0.072 um around it. Each clearance is the widest spacing of its layer in the technology LEF, because the kit sets ``USEMINSPACING OBS OFF`` and the obstruction then counts as wide metal. ``scripts/check_lef.py`` fails on an abstract whose obstruction covers a reserved track or comes within that clearance of a pin, and on one without the VDD and VSS pins.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's final database, and the block's ports, pins, outline, clock tree and the place of every release 1.0 cell are unchanged. It changes one status bit and the wait of statistics accesses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``STATUS.STATS_BUSY``
+     - high from a recorded sector's fall to the end of its merge, but only when ``CTRL.STATS_EN`` was set at the fall
+     - high from every recorded sector's fall to the end of its drain, and on to the end of its merge when there is one
+   * - APB statistics access in a drain
+     - served at once when ``STATS_EN`` was clear at the fall, even if a merge followed
+     - waits while ``STATS_BUSY`` is high, so it returns the merged row or lands after the merge
+   * - Ports, register map, reset values
+     - as in the interface note
+     - unchanged
+
+The ECO replaces the input logic of 57 registers (``busy_hold`` of the statistics, two bits of the CSR state, bit 3 of the read data and the registered statistics access). In the ECO run of the development build it added 168 cells (164 copied from the patched netlist, one setup repeater and 3 hold and slew buffers), removed 133 that drove only the old logic, and rerouted 588 nets. Sign-off's frozen comparison against release 1.0's final database found no release 1.0 cell moved or resized, and the same ports, pin shapes, pin order, outline and clock tree. Its equivalence check proved the ECO database against the patched RTL's netlist. The release run's own figures are in the README.

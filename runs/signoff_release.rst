@@ -109,7 +109,7 @@ Fourth run, commit b3097e9
 
 Started 21:10 UTC, GDS at 22:36, sign-off done at 23:03, our own checks at 23:30 and the hand-off folder at 23:38. The tree stage split four leaf nets over 45 ps on estimated wires (a ``core_clk_regs`` leaf, a ``csr_clk`` leaf and the two ``map_clk`` leaves), and the ECO round found no leaf over 60 ps on extracted wires. The trunk stage's first round left 25 shapes in 5 nets and its second round 24 in 4. The routed database read +8.3 ps of setup and -2.4 ps of hold in its stage report before the ECO round, which buffered 5 scan inputs and 4 scan outputs and changed 72 nets, with 0 markers after its detailed route.
 
-Sign-off: **SIGNOFF PASS**, 27 checks passed, with the record renewed (N/A). The lock comparison was not applicable in the clone's folder; ``signoff run --only lock`` on the working copy at b3097e9 passed (2 of 2 items).
+Sign-off's verdict line: ``SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, with the record renewed. The lock comparison was not applicable in the clone's folder; ``signoff run --only lock`` on the working copy at b3097e9 passed (2 of 2 items).
 
 Its figures: setup +8.0 / +175.2 / +249.7 ps at SS / TT / FF (worst at SS ``u_csr.stage_data[166]/D``, the endpoint that was also the worst in the third run, then at +30.7 ps), hold +12.3 / +17.1 / +10.1 ps, clock-pin slew 55.1 ps at TT, clock skew 101 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,508 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,896 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control, with the same four survivors. Of our own checks every one passed but the rule report, which failed on the trunk (24 shapes, 2.07 um, in 4 nets; ``trunk_detours.py``: 3 detours within 2 um of the net's own pin and 1 beside a reserved-track blockage): Vt mix (16 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 105.9 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.503 of 17.47 mW) and the scan shift of all nine chains. ``make handoff`` built the hand-off folder in 8 minutes; its LEF check found 0 of 1,545 reserved tracks covered, and plain OpenSTA on the folder alone gave sign-off's +8.0 ps of setup and +12.3 ps of hold in ``func`` at SS.
 
@@ -120,7 +120,7 @@ Fifth run, commit 5776233
 
 Started 00:00 UTC, GDS at 01:18, sign-off done at 01:41, our own checks at 02:07 and the hand-off folder at 02:15. Up to the trunk stage it matched the fourth run wherever the two were compared: the same synthesized cell count, the same four leaf splits in the tree stage and the same first-round trunk strays. The trunk stage's first round left 25 shapes in 5 nets, as in the fourth run; its second round, in a fresh session with the other 121 trunk nets frozen, routed the 5 nets with 0 markers and left 0 shapes outside the pin windows, and no third round was needed. The full route kept the trunk (0 shapes on ``13_final``), and the routed database read +5.0 ps of setup and -0.3 ps of hold in the ECO stage's report before the ECO round, which buffered 5 scan inputs and 4 scan outputs, split no clock leaf, changed 72 nets and ended with 0 markers. The trunk had 0 shapes on the final database too.
 
-Sign-off: **SIGNOFF PASS**, 27 checks passed, with the record renewed (N/A). The lock comparison was not applicable in the clone's folder; ``signoff run --only lock`` on the working copy at 5776233 passed (2 of 2 items).
+Sign-off's verdict line: ``SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, with the record renewed. The lock comparison was not applicable in the clone's folder; ``signoff run --only lock`` on the working copy at 5776233 passed (2 of 2 items).
 
 Its figures: setup +4.9 / +175.1 / +249.1 ps at SS / TT / FF (worst at SS ``u_csr.stage_data[175]/D``, in the staged profile of the CSR), hold +10.3 / +16.6 / +10.1 ps, clock-pin slew 54.6 ps at TT, clock skew 101 ps and insertion 267 ps at SS, IR drop 2.26%, DRC and router 0 markers (40,850 in the stock classes), power 76.4 mW at TT, 65,409 cells synthesized and 67,896 placed (54.5%), coverage 99.6% of lines and 98.3% of branches, mutants 27 of 30 and 19 of 20 in control, with the same four survivors. Every one of our own checks passed: the rule report (0 shapes on 1,545 reserved tracks, 0 trunk shapes off M6 and M7 with 2,505.4 um of trunk on M6 and 2,953.3 um on M7, 0 padding misses), Vt mix (16 SLVT cells), the four-state checks on the RTL and the synthesized netlist, the clock report (skew 106.3 ps over 4,838 registers at SS), idle power (8.6% at SS, 1.503 of 17.47 mW) and the scan shift of all nine chains. ``make handoff`` built the hand-off folder in 7 minutes (35 files); its LEF check found 0 of 1,545 reserved tracks covered, its rule report passed, and plain OpenSTA on the folder alone gave sign-off's +4.9 ps of setup and +10.3 ps of hold in ``func`` at SS.
 

@@ -76,13 +76,14 @@ After these changes synthesis gives 65,409 cells (7,377 um2) in the release run,
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys synthesis and the OpenROAD stages, with OpenDB scripts for floorplan, macros, pins, product rules, scan and ECO |
 | `scripts/` | our own target checks (floorplan, product rules, Vt mix, clock report, idle power, scan shift, four-state check, abstract LEF), the hand-off folder, and reports of the worst paths and of the trunk's detours |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | release 1.1's ECO: the bench and RTL patches, the cone copy, the ECO stages and their make rules |
+| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table, run records, pictures and report excerpts |
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. Nothing of the kit is copied into the repository.
+The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with `read_slang`, and its `yosys-abc` for the ECO's cone copy), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. Nothing of the kit is copied into the repository.
 
 ## Commands
 
@@ -90,6 +91,8 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
     make ci
 
-It runs the model's tests, `signoff run signoff/edenton_mds.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and our floorplan, scan and four-state checks.
+It runs the model's tests, `signoff run signoff/edenton_mds.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, and the ECO configuration's design and bench checks on the patched copy of the sources.
 
-`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses that sign-off does not judge stand in `signoff/pending` with their figures; it holds none since the fifth release run. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
+`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses that sign-off does not judge stand in `signoff/pending` with their figures; it holds none since the fifth release run. `make signoff` then builds the ECO database of release 1.1 while release 1.0 is judged, and runs `signoff/edenton_mds_eco.toml` and our own checks on it. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes), and `make handoff-eco` builds release 1.1's folder in `build/handoff_eco/`. Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
+
+The ECO has targets of its own. `make eco-src` writes the patched copy of the sources to `build/eco/src`, `make eco-bench-before` shows the ECO's bench case failing on release 1.0's RTL (it passes only when that run fails), `make eco-final` builds release 1.0 and then the ECO database, its GDS and views in `build/eco/`, and `make eco-checks` runs our own checks on it into `build/checks_eco/`. The stages are described in `runs/eco_release.rst`.
