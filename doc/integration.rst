@@ -370,4 +370,4 @@ Release 1.1 is an ECO on release 1.0's final database, and the block's ports, pi
      - as in the interface note
      - unchanged
 
-The ECO replaces the input logic of 57 registers (``busy_hold`` of the statistics, two bits of the CSR state, bit 3 of the read data and the registered statistics access). In the ECO run of the development build it added 168 cells (164 copied from the patched netlist, one setup repeater and 3 hold and slew buffers), removed 133 that drove only the old logic, and rerouted 588 nets. Sign-off's frozen comparison against release 1.0's final database found no release 1.0 cell moved or resized, and the same ports, pin shapes, pin order, outline and clock tree. Its equivalence check proved the ECO database against the patched RTL's netlist. The release run's own figures are in the README.
+The ECO replaces the input logic of 57 registers (``busy_hold`` of the statistics, two bits of the CSR state, bit 3 of the read data and the registered statistics access). In the sixth release run (f42951f) it added 168 cells (164 copied from the patched netlist, one setup repeater and 3 slew and hold buffers), removed 133 that drove only the old logic, and rerouted 588 nets. Sign-off's frozen comparison against release 1.0's final database found no release 1.0 cell moved or resized, and the same ports, pin shapes, pin order, outline and clock tree. Its equivalence check proved the ECO database against the patched RTL's netlist. Setup slack at SS went from +4.9 ps to +15.3 ps and hold slack at FF stayed at +10.1 ps. The scan chains are those of release 1.0, since the ECO added no register, so ``scan_chains.txt`` of release 1.0's build serves both releases.

@@ -71,3 +71,8 @@ eco-checks:
 .PHONY: handoff-eco
 handoff-eco:
 	$(ECO_MAKE) handoff HANDOFF=build/handoff_eco HANDOFF_SIGNOFF=build/signoff/$(TOP)_eco CHECKS_OUT=build/checks_eco
+
+# The ECO's cells highlighted over the routed block.
+$(ECO)/eco_cells.jpg: $(ECO)/final.odb eco/image.tcl
+	QT_QPA_PLATFORM=offscreen ECO_IMAGE_DB=$(ECO)/final.odb ECO_IMAGE_OUT=$@ openroad -no_init -no_splash -gui \
+	  -log $(ECO)/logs/eco_image.log eco/image.tcl > /dev/null 2>&1 < /dev/null

@@ -186,3 +186,23 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,896 placed
      - ``signoff_release.rst``
+   * - ECO trials on a copy of the fifth release run's database, working copy
+     - 8496366 to f42951f
+     - ECO stages, GDS, views, ``signoff run`` of the ECO configuration, own checks, ``make handoff-eco``: all passed but the record (no row yet)
+     - +15.3 (extracted)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,931 placed
+     - ``eco_release.rst``
+   * - sixth release run, clean checkout, ``SIGNOFF_ARGS=--record``, release 1.0 and the ECO of release 1.1
+     - f42951f
+     - release 1.0 as in the fifth run, then the ECO stages: SIGNOFF PASS in both configurations, own checks on both databases
+     - +4.9 (1.0), +15.3 (1.1)
+     - 0
+     - +10.1 (FF, both)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,896 (1.0), 67,931 (1.1) placed
+     - ``eco_release.rst``

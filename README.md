@@ -4,9 +4,16 @@ Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes t
 
 ![Routed design, signal and clock wires over the ten SRAMs](runs/route.jpg)
 
-The picture is the fifth release run's final database. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`.
+The picture is release 1.0's final database from the fifth release run. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`. Release 1.1's ECO cells and their nets are in `runs/eco_cells.jpg`, and its trunk in `runs/eco_trunk.jpg`.
 
-Release 1.0 is commit 5776233, **signed off**. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of it with an empty build folder, left on it to the end, gave SIGNOFF PASS (27 checks passed, the record renewed), every one of our own checks passed, and `make handoff` then built the hand-off folder. In the clone the lock comparison was not applicable; `signoff run --only lock` on the working copy at 5776233 passed. The commits after 5776233 change records, documents and comments only.
+| Release | Commit | Contents | Status |
+|---|---|---|---|
+| 1.0 | 5776233 | the block as frozen | **signed off**: fifth release run (5776233), and again in the sixth (f42951f) |
+| 1.1 | f42951f | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f) |
+
+Release 1.1 is commit f42951f. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of it with an empty build folder, left on it to the end (the sixth release run), rebuilt release 1.0's database byte for byte as the fifth run made it and gave `SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. It then built the ECO database and gave `SIGNOFF PASS edenton_mds_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`, and every one of our own checks passed on both databases. `make handoff` and `make handoff-eco` then built both hand-off folders. In the clone the lock comparison was not applicable; `signoff run --only lock` on the working copy passed for both configurations. The commits after f42951f change records, documents and comments only.
+
+Release 1.0 is commit 5776233. The fifth release run, the same command from a clean clone of it, gave `SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` with every one of our own checks passing, and `make handoff` built its folder. The RTL and the flow stages of release 1.0 are unchanged in later commits, so `make` there still builds its database.
 
 The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one such run passes sign-off and every one of our own checks. Five release runs were made (`runs/signoff_release.rst`):
 
@@ -18,36 +25,36 @@ The commits from 9059c2c on name themselves release 1.0, and the block counts as
 
 The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
-The table gives the fifth release run (5776233), from `build/signoff/edenton_mds/report.json` and our own checks on its final database.
+The table gives the sixth release run (f42951f), from `build/signoff/edenton_mds/report.json` and `build/signoff/edenton_mds_eco/report.json` and our own checks on each final database. Release 1.0's figures there equal the fifth release run's.
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Throughput | at least 2 samples a cycle | 2.00 | `signoff` bench, run `workload` |
-| Sample-to-decision latency | at most 33 cycles | 31 | `signoff` bench, run `workload` |
-| Bench runs, RTL and netlists | all pass | 12 of 12 on RTL; gate-level on the synthesized and final netlists | `signoff` bench and gatesim |
-| Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | `signoff` mutants |
-| Line and branch coverage | 90% each | 99.6%, 98.2% | `signoff` coverage |
-| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | `signoff` size and placement |
-| Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 (152.604 x 243.000 um) | `signoff` goals |
-| Utilization of the frozen core | start at 52% (at freeze) | 54.5% placed | `signoff` placement |
-| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | `signoff` slack, extracted, 5% OCV |
-| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | `signoff` slack |
-| Setup and hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | `signoff` slack |
-| Clock-pin slew at TT; skew and insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | `signoff` clocks |
-| Static IR drop at 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | `signoff` ir |
-| Router and DRC markers | 0 | 0, 0 (and 40,850 in the classes that stock blocks break) | `signoff` routing and drc |
-| Power, workload at TT | reported | 76.4 mW, 65.5 mW of it the SRAM estimate | `signoff` power |
-| Reserved M6 and M7 tracks free of shapes | 0 | 0 signal shapes on 1,545 tracks | `scripts/rule_report.py` |
-| Core clock trunk on M6 and M7 only | 0 shapes off those layers | 0 shapes, 0.00 um of wire (2,505.4 um on M6, 2,953.3 um on M7) | `scripts/rule_report.py` |
-| Padding of cells with five or more signal pins | 0 misses | 8684 placed cells with five or more signal pins, 0 sides with less than one free site (limit 0) | `scripts/rule_report.py` |
-| SLVT share of cells | at most 32% | 16 cells, 0.0% | `scripts/vt_mix.py` |
-| Idle-to-full-load standard-cell power | at most 15% | 8.6% (1.5030 of 17.4700 mW, limit 15%) | `scripts/idle_power` |
-| Scan chains shift | all shift | 9 of 9 chains shift, PASS | `scripts/scan_shift` on the routed netlist |
-| No control output unknown after reset (Icarus, four-state) | 0 | PASS | `scripts/xcheck` |
+| Target | Limit | Release 1.0 | Release 1.1 | Check |
+|---|---|---|---|---|
+| Throughput | at least 2 samples a cycle | 2.00 | 2.00 | `signoff` bench, `workload` |
+| Sample-to-decision latency | at most 33 cycles | 31 | 31 | `signoff` bench, `workload` |
+| Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | `signoff` mutants |
+| Line and branch coverage | 90% each | 99.6%, 98.2% | 99.4%, 98.0% | `signoff` coverage |
+| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | 65,559 synthesized, 67,931 placed | `signoff` size, placement |
+| Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 | 37,082.8 um2 | `signoff` goals |
+| Utilization, placed | start at 52% | 54.5% | 54.5% | `signoff` placement |
+| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | +15.3 ps / +175.5 ps / +248.9 ps | `signoff` slack |
+| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | +10.1 ps / +16.8 ps / +10.1 ps | `signoff` slack |
+| Setup / hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | +7425.0 ps / +10.1 ps | `signoff` slack |
+| Clock-pin slew at TT; skew, insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | 54.6 ps; 101 ps, 268 ps | `signoff` clocks |
+| Static IR drop, 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | 2.26% (15.8 mV) | `signoff` ir |
+| Router and DRC markers | 0 | 0, 0 (40,850 in stock classes) | 0, 0 (40,928 in stock classes) | `signoff` routing, drc |
+| Power, workload at TT | reported | 76.4 mW (65.5 mW SRAM estimate) | 76.4 mW (65.5 mW SRAM estimate) | `signoff` power |
+| Reserved M6 and M7 tracks | 0 shapes on 1,545 tracks | 0 signal shapes | 0 signal shapes | `scripts/rule_report.py` |
+| Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | `scripts/rule_report.py` |
+| Padding, cells with five or more signal pins | 0 misses | 0 sides short | 0 sides short | `scripts/rule_report.py` |
+| SLVT cells | at most 32% | 16 cells | 19 cells | `scripts/vt_mix.py` |
+| Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | `scripts/idle_power` |
+| Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | `scripts/scan_shift` |
+| No control output unknown after reset | 0 | PASS | PASS | `scripts/xcheck` |
+| ECO size against release 1.0 | goals of the ECO configuration | | 168 cells added, 133 removed, 0 resized, 0 moved, 588 nets rerouted | `signoff` frozen |
 
 Closed since the third routed run: the APB access path into the statistics SRAMs (registered beside them, +5 to +31 ps of setup at SS in the release runs, with one ECO round), clock-pin slew (leaves split in the tree stage), the clock trunk on M6 and M7 only, the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
 
-Weaknesses that stay: a setup margin of only +4.9 ps at SS in the release run (+23 to +31 ps in the first three release runs, +8.0 ps in the fourth), at `u_csr.stage_data[175]/D` in the staged profile of the CSR; an ECO round that splits a clock leaf can move trunk wires off M6 and M7, as in the second release run, and nothing but the rule report would catch it; the SRAM timing and power rest on typical-only views and an estimate of 4 mW per SRAM; and four mutants that no port-visible test separates (`runs/signoff_release.rst`).
+Weaknesses that stay: a setup margin at SS of +4.9 ps in release 1.0 and +15.3 ps in release 1.1, both at `u_csr.stage_data[175]/D` in the staged profile of the CSR (the ECO's repeater gained 10.4 ps; `runs/eco_release.rst`); an ECO round that splits a clock leaf can move trunk wires off M6 and M7, as in the second release run, and nothing but the rule report would catch it; the SRAM timing and power rest on typical-only views and an estimate of 4 mW per SRAM; four mutants that no port-visible test separates (`runs/signoff_release.rst`); in release 1.1 the CSR branch that sends a statistics write again after a merge took its cycle can no longer be reached, so its lines are uncovered and mutant 26 lies there; and the ECO's frozen table lists the 133 removed cells by name, from one run.
 
 ## RTL freeze
 
