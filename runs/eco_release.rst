@@ -74,6 +74,7 @@ One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of commi
 - Release 1.1: ``SIGNOFF PASS edenton_mds_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``, with equivalence against the patched RTL's netlist (compared with ``scan_en`` = 0, the scan outputs left out, as in release 1.0) and the frozen comparison both passing.
 - Our own checks passed on both databases (``make -k checks`` and ``make eco-checks``), the rule report after the idle-power check in each (``runs/excerpts/eco_rules.txt``).
 - ``make handoff`` and ``make handoff-eco`` built both folders (35 files each). ``scripts/check_lef.py`` passed both abstracts (0 reserved tracks covered, 0 pins crowded, both supply pins present), and plain OpenSTA on each folder gave sign-off's slack (+4.926 ps and +15.252 ps of setup in ``func`` at SS).
+- ``runs/eco_cells.jpg`` was drawn afterwards by ``eco/image.tcl`` (added after f42951f) on the run's ECO database, and ``runs/eco_trunk.jpg`` is the run's own trunk picture.
 - The run took 2 h 49 min to both verdicts and 9 min more for the two folders. Release 1.0's ``final.odb`` has the fifth release run's hash (``18067a7c...``), and release 1.1's (``75cddf0a...``) equals that of the ECO trials on a copy of the fifth run's database.
 
 .. list-table::
