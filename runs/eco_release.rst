@@ -102,10 +102,10 @@ One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of commi
      - 27 of 30 / 19 of 20
      - 27 of 30 / 19 of 20
    * - cells added / removed / resized / moved (frozen)
-     - 
+     - not applicable
      - 168 / 133 / 0 / 0
    * - nets rerouted (frozen)
-     - 
+     - not applicable
      - 588
    * - core clock trunk shapes off M6 and M7 (rule report)
      - 0
