@@ -15,7 +15,7 @@ Release 1.1 is commit f42951f. One `make signoff THREADS=8 SIGNOFF_ARGS=--record
 
 Release 1.0 is commit 5776233. The fifth release run, the same command from a clean clone of it, gave `SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` with every one of our own checks passing, and `make handoff` built its folder. The RTL and the flow stages of release 1.0 are unchanged in later commits, so `make` there still builds its database.
 
-The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one such run passes sign-off and every one of our own checks. Five release runs were made (`runs/signoff_release.rst`):
+The commits from 9059c2c on name themselves release 1.0, and the block counts as signed off only when one such run passes sign-off and every one of our own checks. Release 1.0 took five release runs (`runs/signoff_release.rst`), and the sixth is in `runs/eco_release.rst`:
 
 - 9059c2c failed sign-off on clock-pin slew (84.9 ps at TT on a long `csr_clk` leaf) and on the record (cell area and timed endpoints moved with the registered APB access),
 - 6dd0c0f, with the leaf split in the ECO round and the record renewed, failed hold by 7.5 ps at FF on one scan path behind a split leaf, and passed the other 26 checks,
