@@ -77,6 +77,8 @@ One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of commi
 - ``runs/eco_cells.jpg`` was drawn afterwards by ``eco/image.tcl`` (added after f42951f) on the run's ECO database, and ``runs/eco_trunk.jpg`` is the run's own trunk picture.
 - The run took 2 h 49 min to both verdicts and 9 min more for the two folders. Release 1.0's ``final.odb`` has the fifth release run's hash (``18067a7c...``), and release 1.1's (``75cddf0a...``) equals that of the ECO trials on a copy of the fifth run's database.
 
+The seventh release run repeated the same commands from a clean clone of 2d6dae3 (f42951f with the records and the picture script after it) on a replaced machine with an empty ``/var/cache``. It gave the same two verdict lines, every own check passed on both databases, and both hand-off folders were built, with ``check_lef.py`` and plain OpenSTA passing on each. Both ``final.odb`` files have the sixth run's hashes (``18067a7c...`` and ``75cddf0a...``), and ``--record`` left ``runs/signoff.csv`` unchanged, so every figure recorded there (worst setup slack +4.926 and +15.252 ps among them) equals the sixth run's. It took 3 h 3 min to both verdicts and 14 min more for the two folders; the gate-level idle-power simulation of the ECO database alone took 50 min.
+
 .. list-table::
    :header-rows: 1
 

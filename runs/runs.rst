@@ -206,3 +206,13 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,896 (1.0), 67,931 (1.1) placed
      - ``eco_release.rst``
+   * - seventh release run, clean checkout on a replaced machine, ``SIGNOFF_ARGS=--record``, release 1.0 and the ECO of release 1.1
+     - 2d6dae3
+     - as in the sixth run: SIGNOFF PASS in both configurations, own checks on both databases, both hand-off folders; both ``final.odb`` hashes and the figures of ``signoff.csv`` equal the sixth run's
+     - +4.9 (1.0), +15.3 (1.1)
+     - 0
+     - +10.1 (FF, both)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,896 (1.0), 67,931 (1.1) placed
+     - ``eco_release.rst``

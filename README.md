@@ -8,10 +8,10 @@ The picture is release 1.0's final database from the fifth release run. The same
 
 | Release | Commit | Contents | Status |
 |---|---|---|---|
-| 1.0 | 5776233 | the block as frozen | **signed off**: fifth release run (5776233), and again in the sixth (f42951f) |
-| 1.1 | f42951f | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f) |
+| 1.0 | 5776233 | the block as frozen | **signed off**: fifth release run (5776233), and again in the sixth (f42951f) and the seventh (2d6dae3) |
+| 1.1 | f42951f | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f), and again in the seventh (2d6dae3) |
 
-Release 1.1 is commit f42951f. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of it with an empty build folder, left on it to the end (the sixth release run), rebuilt release 1.0's database byte for byte as the fifth run made it and gave `SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. It then built the ECO database and gave `SIGNOFF PASS edenton_mds_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`, and every one of our own checks passed on both databases. `make handoff` and `make handoff-eco` then built both hand-off folders. In the clone the lock comparison was not applicable; `signoff run --only lock` on the working copy passed for both configurations. The commits after f42951f change records and documents, and add the picture script of the ECO's cells (`eco/image.tcl`, `make build/eco/eco_cells.jpg`).
+Release 1.1 is commit f42951f. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of it with an empty build folder, left on it to the end (the sixth release run), rebuilt release 1.0's database byte for byte as the fifth run made it and gave `SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. It then built the ECO database and gave `SIGNOFF PASS edenton_mds_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`, and every one of our own checks passed on both databases. `make handoff` and `make handoff-eco` then built both hand-off folders. In the clone the lock comparison was not applicable; `signoff run --only lock` on the working copy passed for both configurations. The commits after f42951f change records and documents, and add the picture script of the ECO's cells (`eco/image.tcl`, `make build/eco/eco_cells.jpg`). The seventh release run, the same commands from a clean clone of 2d6dae3 on a replaced machine, gave the same two verdict lines, passed every own check on both databases, built both folders, and rebuilt both final databases with the sixth run's hashes and figures (`runs/eco_release.rst`).
 
 Release 1.0 is commit 5776233. The fifth release run, the same command from a clean clone of it, gave `SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` with every one of our own checks passing, and `make handoff` built its folder. The RTL and the flow stages of release 1.0 are unchanged in later commits, so `make` there still builds its database.
 
