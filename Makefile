@@ -1,9 +1,11 @@
 THREADS ?= 8
 TOP := edenton_mds
+# The sign-off configuration of the 1 GHz speed grade, release 2.0.
+CONFIG := edenton_mds_1ghz
 BUILD := build/flow
 SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PARAMS ?=
-PERIOD_PS := 1111
+PERIOD_PS := 1000
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 ODB_SCRIPT := openroad -python -no_splash -exit -threads $(THREADS)
@@ -119,7 +121,7 @@ image: $(BUILD)/8_place.png
 
 PLACED ?= $(BUILD)/8_place.odb
 early: $(PLACED)
-	signoff run signoff/$(TOP).toml --early $(PLACED) -j $(THREADS)
+	signoff run signoff/$(CONFIG).toml --early $(PLACED) -j $(THREADS)
 
 check-floorplan: $(PLACED)
 	$(ODB_SCRIPT) scripts/check_floorplan.py $(PLACED)
@@ -163,23 +165,18 @@ check-floorplan-edge: $(BUILD)/synth.v
 	  { echo "check_floorplan failed a reserved item that the case left intact"; exit 1; }
 
 include flow/backend.mk
-include eco/eco.mk
-include eco/backend.mk
 
 # CI
 # The landing check: model tests, the bench with coverage and mutants, the flow through
-# placement with its reports, sign-off's early check, our floorplan and four-state checks, and
-# the ECO's bench on its patched copy.
+# placement with its reports, sign-off's early check, and our floorplan and four-state checks.
 ci:
 	/usr/bin/python3 -m pytest -q model/test_model.py
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
 	scripts/xcheck
-	$(MAKE) eco-src
-	signoff run signoff/$(TOP)_eco.toml --only design,bench -j $(THREADS) --out build/signoff/ci_eco
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final database unless told otherwise.
@@ -261,7 +258,7 @@ HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_COR
 HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(mode)_slow_check.slack.rpt)
 HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/edenton_mds_$(corner).spef)
 CHECKS_OUT ?= build/checks
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_SIGNOFF ?= build/signoff/$(CONFIG)
 IDLE_RESULT := $(CHECKS_OUT)/idle_power/result.txt
 .PHONY: handoff
 

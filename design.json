@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 0.999,
+      "target_ns": 1.0
     },
     {
       "port": "apb_pclk",

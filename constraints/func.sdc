@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name apb_pclk -period 5000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -44,7 +44,7 @@ set_input_delay {*}$core_outside -min 50 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -max 500 [get_ports core_rst_n]
 # The core reset is asynchronous at the pin and enters only the reset synchronizer,
 # so it is bounded to one core period and its removal check is not timed.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
 # Asynchronous reset assertion, see the bound above.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -81,7 +81,7 @@ set_output_delay {*}$apb_outside -max 560 [get_ports {scan_out[8]}]
 # CROSSINGS
 # The APB request and acknowledge cross through two-flop synchronizers, and the address and data
 # are held while the request is high. Each crossing is bounded to one period of its destination.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # Asynchronous clocks, see the bound above.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # The acknowledge and the read data back to the APB side, bounded to one APB period.

@@ -211,7 +211,7 @@ Memories
 
 The fakerams are single-port with no write mask, so an APB write of statistics is a read-modify-write that the function's priority holds off as a whole.
 
-The register block sits on the south edge, far from the statistics SRAMs on the north edge and the profile SRAMs in the north-west, so its requests to them are registered next to those SRAMs. Chip enable, write enable and address come from flops there, and so does the statistics write row, which is the row as read with the written bytes merged in. The read word is registered there as well before it goes south. A request reaches the SRAMs a cycle after the register block issues it, so a statistics access or a profile read takes two cycles more than with unregistered requests, and a profile write that fetches its zone one more. The merge and the variance read still win at the SRAM pins, so a statistics request that meets one of them in its SRAM cycle is issued again, and a write that meets a merge starts over with its read. The loader is held off from the cycle the register block claims the profile SRAMs until its registered request has been served. Profile words are merged into a 192-bit staged profile in the register block and written to the three profile SRAMs in one cycle, so a load never sees part of a rewrite. The stage is 201 flops: the profile, its zone and a valid bit. The register file has separate read and write ports and a bit mask. Every macro is behind an ``mds_sram_*`` wrapper, and each has a typical-only Liberty view, so figures that rest on it are estimates.
+The register block sits on the south edge, far from the statistics SRAMs on the north edge and the profile SRAMs in the north-west, so its requests to them are registered next to those SRAMs. Chip enable, write enable and address come from flops there, and so does the statistics write row, which is the row as read with the written bytes merged in. The read word is registered there as well before it goes south. A request reaches the SRAMs a cycle after the register block issues it, so a statistics access or a profile read takes two cycles more than with unregistered requests, and a profile write that fetches its zone one more. The merge and the variance read still win at the SRAM pins, so a statistics read that meets one of them in its SRAM cycle is issued again. A write cannot meet either in its write cycle. It is issued only while ``STATS_BUSY`` is low, and ``STATS_BUSY`` rises at a recorded sector's fall and stays high through the drain to the merge, which starts only at the drain's end, many cycles after the fall, so no merge starts in the three cycles of a write. The variance read waits for an APB write in its data cycle. Release 1.0 had a branch that started a write over with its read after a merge took its write cycle; since release 1.1 raised ``STATS_BUSY`` at every recorded fall, no input reaches it, so release 2.0 removes it, and the assertion ``stats_write_alone`` in the register block fails any bench run in which a merge or variance read meets a write cycle. The loader is held off from the cycle the register block claims the profile SRAMs until its registered request has been served. Profile words are merged into a 192-bit staged profile in the register block and written to the three profile SRAMs in one cycle, so a load never sees part of a rewrite. The stage is 201 flops: the profile, its zone and a valid bit. The register file has separate read and write ports and a bit mask. Every macro is behind an ``mds_sram_*`` wrapper, and each has a typical-only Liberty view, so figures that rest on it are estimates.
 
 Clocks, resets and test
 -----------------------

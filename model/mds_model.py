@@ -384,7 +384,7 @@ def analyse_sector(coef, y0, y1, k, win, variance=None):
 
 # CYCLE MODEL
 class Command:
-    def __init__(self, op, address=0, strobe=0xF, flags=0, data=0, mask=0, param=0):
+    def __init__(self, op, address=0, strobe=0xF, flags=0, data=0, mask=0, param=0, lands=None):
         self.op = op
         self.address = address
         self.strobe = strobe
@@ -392,6 +392,7 @@ class Command:
         self.data = data
         self.mask = mask
         self.param = param
+        self.lands = lands      # WAIT only, the cycle at which the next access reaches the core
 
     def word(self):
         value = (self.op & 0xFF) << 120
@@ -1027,7 +1028,9 @@ class Model:
         while self.apb_index < len(self.commands):
             command = self.commands[self.apb_index]
             if command.op == OP_WAIT:
-                self.apb_earliest = max(self.apb_earliest, command.param + self.apb_delay)
+                # A WAIT that gives the cycle its access lands in places it there in every run.
+                start = command.param + self.apb_delay if command.lands is None else command.lands
+                self.apb_earliest = max(self.apb_earliest, start)
                 self.apb_index += 1
                 continue
             if command.op in (OP_MARK, OP_END, OP_APB_RESET, OP_GROUP):

@@ -263,6 +263,68 @@ def test_generator_accepts_the_same_read_after_the_fall():
     case.build()
 
 
+# STATISTICS BUSY
+# A recorded sector with STATS_EN clear at its fall. The enabling write, if any, lands in the drain.
+def drained_case(enable):
+    case = gen.Case('probe', 1)
+    zone = gen.Zone(0x10, case.rng)
+    case.begin(zone.number)
+    case.configure([zone])
+    case.write(mds.CTRL, 0x1)
+    case.settle()
+    rise, fall = case.sector(gen.sector_data(case, zone, 300), zone.number)
+    case.idle(400)
+    if enable:
+        case.write(mds.CTRL, 0x3, at=fall - 5, budget=20, exact=True)
+    return case, zone, fall
+
+
+def test_exact_access_lands_in_the_same_cycle_in_every_run():
+    case, zone, fall = drained_case(False)
+    index = case.read(mds.STATUS, at=fall + 2, exact=True)
+    case.finish()
+    cycles = {case.simulate(**variant).responses[index].cycle for variant in gen.VARIANTS}
+    assert cycles == {fall + 2 + gen.WAIT_LANDING}
+
+
+def test_stats_busy_from_the_fall_when_stats_en_is_set_in_the_drain():
+    case, zone, fall = drained_case(True)
+    status = case.read(mds.STATUS, mask=gen.STATS_BUSY)
+    case.finish()
+    for variant in gen.VARIANTS:
+        model = case.simulate(**variant)
+        assert model.responses[status].value & gen.STATS_BUSY
+        assert [cycle for cycle, _, _, _ in model.merges] == [fall + mds.DRAIN_CYCLES]
+
+
+def test_stats_read_in_the_drain_returns_the_merged_row():
+    case, zone, fall = drained_case(True)
+    index = case.read(gen.stats_address(zone.number, 0, 0))
+    case.finish()
+    model = case.build()
+    before = model.merges[0][2][0][0] & 0xFFFFFFFF
+    assert case.commands[index].data == model.stats[0].value[zone.number] & 0xFFFFFFFF != before
+
+
+def test_stats_write_in_the_drain_lands_after_the_merge():
+    case, zone, fall = drained_case(True)
+    case.write(gen.stats_address(zone.number, 0, 0), gen.DRAIN_DATA)
+    case.finish()
+    model = case.build()
+    assert model.stats[0].value[zone.number] & 0xFFFFFFFF == gen.DRAIN_DATA
+    assert model.responses[len(case.commands) - 2].cycle >= fall + mds.DRAIN_CYCLES + 14
+
+
+def test_stats_busy_ends_with_the_drain_without_a_merge():
+    case, zone, fall = drained_case(False)
+    during = case.read(mds.STATUS, mask=gen.STATS_BUSY, at=fall + 2, budget=30, exact=True)
+    after = case.read(mds.STATUS, mask=gen.STATS_BUSY, at=fall + mds.DRAIN_CYCLES, exact=True)
+    case.finish()
+    model = case.build()
+    assert case.commands[during].data == gen.STATS_BUSY and case.commands[after].data == 0
+    assert model.merges == []
+
+
 # RESETS
 def test_core_reset_follows_the_pin_by_two_cycles():
     case = gen.Case('probe', 1)

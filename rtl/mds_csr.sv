@@ -312,10 +312,17 @@ module mds_csr (
   assign apb_stats_req = engine_active && is_stats;
   assign map_read = (state == S_WAIT) && is_map;
 
-  // The merge and the variance read decide at the memories, so a statistics access that meets
-  // them there is lost and issued again. A write is blocked only by a merge, which makes it wait
-  // and start over from its read.
-  assign stats_lost = ((state == S_ISSUE) || (state == S_WRITE)) && is_stats && stats_ce;
+  // The merge and the variance read decide at the memories, so a statistics read that meets
+  // them there is lost and issued again. A write cannot meet either in its write cycle: it was
+  // issued only while STATS_BUSY was low, so no merge can start within the drain that follows,
+  // and the variance read waits for an APB write in its data cycle.
+  assign stats_lost = (state == S_ISSUE) && is_stats && stats_ce;
+
+  always @(posedge clk) begin
+    if (!rst && (state == S_WRITE) && is_stats) begin
+      stats_write_alone: assert (!stats_ce);
+    end
+  end
 
   always_comb begin
     issue_read = 1'b0;
@@ -472,11 +479,7 @@ module mds_csr (
         end
       end
       S_WRITE: begin
-        if (stats_lost) begin
-          state_next = S_WAIT;
-        end else begin
-          state_next = S_ACK;
-        end
+        state_next = S_ACK;
       end
       S_DATA: begin
         state_next = S_ACK;

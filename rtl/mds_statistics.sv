@@ -249,7 +249,7 @@ module mds_statistics #(
     fall = valid_last && !pair_valid;
     merge_start = drain_end && sector_recorded && stats_en;
     issue = merging && step < 6'(SUMS);
-    stats_busy = (fall && sector_recorded && stats_en) || busy_hold || merge_start || merging;
+    stats_busy = (fall && sector_recorded) || busy_hold || merge_start || merging;
     pending = busy_hold || merge_start || merging;
     // A sector's variance read waits for a merge and for an APB write already in its data
     // cycle, and goes ahead of any later APB access.
@@ -281,7 +281,7 @@ module mds_statistics #(
       issue_row <= '0;
     end else begin
       valid_last <= pair_valid;
-      if (fall && sector_recorded && stats_en) begin
+      if (fall && sector_recorded) begin
         busy_hold <= 1'b1;
       end else if (drain_end) begin
         busy_hold <= 1'b0;

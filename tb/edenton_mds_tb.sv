@@ -32,6 +32,14 @@ module edenton_mds_tb;
 
   localparam logic [15:0] SECTOR_SAMPLES = 16'h0028;
 
+  // A copy of the project reads its own cases, named by MDS_CASES from the project's root.
+`define MDS_QUOTE(text) `"text`"
+`ifdef MDS_CASES
+  localparam string CASES = `MDS_QUOTE(`MDS_CASES);
+`else
+  localparam string CASES = "tests/cases";
+`endif
+
   // PORTS
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -121,7 +129,7 @@ module edenton_mds_tb;
 
   // CASE LOADING
   function automatic string case_path(input string file);
-    return $sformatf("tests/cases/%s/%s", run_name, file);
+    return $sformatf("%s/%s/%s", CASES, run_name, file);
   endfunction
 
   task automatic check_length(input string file, input int unsigned words, input int unsigned expected,

@@ -1,4 +1,4 @@
-include = "signoff/edenton_mds.limits.toml"
+include = "signoff/edenton_mds_1ghz.limits.toml"
 design = "design.json"
 # About 70,000 cells, so every tool gets four times its usual time.
 patience = 4
