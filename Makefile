@@ -166,9 +166,23 @@ check-floorplan-edge: $(BUILD)/synth.v
 
 include flow/backend.mk
 
+# BENCH AT 1.111 NS
+# One locked case overruns its schedule at the grade's 0.999 ns, so coverage, mutants and gate
+# simulation of the same RTL also run with the bench at 1.111 ns, where every case runs.
+BENCH_SLOW := build/bench1111
+.PHONY: bench-slow
+$(BENCH_SLOW)/design.json: design.json scripts/bench_design.py
+	@mkdir -p $(BENCH_SLOW)
+	python3 scripts/bench_design.py 1.111 > $@
+
+bench-slow: $(BENCH_SLOW)/design.json
+	signoff run signoff/$(CONFIG)_bench1111.toml --only design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci_bench1111
+
 # CI
 # The landing check: model tests, the bench with coverage and mutants, the flow through
-# placement with its reports, sign-off's early check, and our floorplan and four-state checks.
+# placement with its reports, sign-off's early check, our floorplan and four-state checks, and
+# the function checks with the bench at 1.111 ns.
 ci:
 	/usr/bin/python3 -m pytest -q model/test_model.py
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
@@ -176,7 +190,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
 	scripts/xcheck
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) bench-slow
+	@echo "ci: 7 passed, 0 failed"
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final database unless told otherwise.
@@ -245,7 +260,7 @@ check-handoff-case:
 # checks run from a script of their own, and a dry run only prints it. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
-signoff:
+signoff: $(BENCH_SLOW)/design.json
 	$(MAKE) final gds views
 	flow/signoff.sh $(BUILD) $(THREADS) $(SIGNOFF_ARGS)
 
