@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 900 MHz, the sample clock divided by two
+     - core clock, 1 GHz in release 2.0 (900 MHz in release 1.x), the sample clock divided by two
    * - west
      - ``core_rst_n``
      - in

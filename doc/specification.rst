@@ -1,7 +1,7 @@
 Edenton-MDS specification
 =========================
 
-Edenton-MDS is the media defect scanner of a hard-drive read channel. It runs a data-dependent noise-predictive Viterbi detector on the equalizer's output, keeps per-head/zone noise statistics against its final decisions, and reports windows whose noise energy is far above the adapted variance. It is one flat block on ASAP7, timed at 900 MHz at the slow corner, with ten SRAMs. What is seen at the ports and registers is in the interface note. This note gives the arithmetic, the pipeline, the memories and the physical plan.
+Edenton-MDS is the media defect scanner of a hard-drive read channel. It runs a data-dependent noise-predictive Viterbi detector on the equalizer's output, keeps per-head/zone noise statistics against its final decisions, and reports windows whose noise energy is far above the adapted variance. It is one flat block on ASAP7, timed at 1 GHz at the slow corner in release 2.0 (900 MHz in release 1.x), with ten SRAMs. What is seen at the ports and registers is in the interface note. This note gives the arithmetic, the pipeline, the memories and the physical plan.
 
 The method follows the thesis "PRML Detection and Optimum Targets for Perpendicular Recording" (Section 5.3, Proposed Detector), in which the Viterbi branch metric is conditioned on the local data pattern, and the noise-predictive structure of "Perpendicular and Longitudinal Recording: A Signal-Processing and Coding Perspective" (Sections II and III).
 
@@ -343,22 +343,110 @@ The rule report measures all three.
 Timing budget
 -------------
 
-At SS, 0.63 V and 100 C the period of 1,111 ps loses 30 ps to uncertainty, about 75 ps to the 5% derate on clock and data, and about 100 ps to the LVT scan flop (SDFHx1 clock-to-QN plus setup), which leaves about 900 ps of logic a stage. Flops and clock buffers are LVT, and SLVT is used only where timing needs it, within 32% of the cells. The fakerams have typical views only and are derated by 10%. Their 218 ps clock-to-output becomes 240 ps, so every read is registered before further logic. There are no multicycle paths. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` at one destination period, with hold cut.
+Release 2.0 is the 1 GHz speed grade, so the core clock period is 1,000 ps (release 1.x ran at 1,111 ps). At SS, 0.63 V and 100 C the period loses 30 ps to uncertainty, about 70 ps to the 5% derate on clock and data, and about 100 ps to the LVT scan flop (SDFHx1 clock-to-QN plus setup), which leaves about 800 ps of logic a stage. Flops and clock buffers are LVT, and SLVT is used only where timing repair needs it, within 32% of the cells. The fakerams have typical views only and are derated by 10%. Their 218 ps clock-to-output becomes 240 ps, so every read is registered before further logic. There are no multicycle paths. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` at one destination period, with hold cut.
 
-The port budgets leave about 500 ps inside the block, so inputs are registered right at the west edge and the ``rec_*`` outputs leave from registers at the east edge.
+The port budgets stay in nanoseconds at the new period, so inputs are registered right at the west edge and the ``rec_*`` outputs leave from registers at the east edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Budget outside (ps)
-     - Left inside (ps)
+     - Left inside at 1,000 ps (ps)
    * - west ``smp_*``, input
      - 500
-     - 581
+     - 470
    * - east ``rec_*``, output and ``rec_ready`` input
      - 560
-     - 521
+     - 410
    * - south ``apb_*``, input and output
      - 2,200
      - 2,770
+
+Paths at 1 GHz
+~~~~~~~~~~~~~~
+
+The period fell by 111 ps, and the clock tree and routing cost another 30 to 60 ps, so every endpoint with less than about +150 ps at SS in release 1.1 was listed. The list comes from two reports, both made with ``scripts/endpoints.tcl``, which gives every endpoint under a bound with its path's cell and wire delay and its largest fan-out:
+
+- release 1.1's routed database with its extracted parasitics at SS and 1,111 ps, 875 endpoints under +150 ps, of which 620 would fail at 1,000 ps with the same arrivals,
+- a placed run of the same RTL (with release 1.1's statistics change and the write resend removed) synthesized and placed at 1,000 ps, with scan flops, clock gates, OCV and uncertainty, ideal clocks, 1,659 endpoints under +150 ps and 237 below zero.
+
+The groups, by unit and cause, with the worst slack that each report gives at 1,000 ps (release 1.1's slack less 111 ps, and the placed slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints under +150 ps (release 1.1, placed)
+     - Release 1.1 less 111 ps
+     - Placed at 1,000 ps
+     - Cause
+     - Budget needed
+   * - register block staged profile, ``u_csr.stage_data``
+     - 190, 192
+     - -95.7
+     - -31.4
+     - logic depth: a 15-cell decode of the held address, then a 145 um net and the 62-load buffer ``place3984``
+     - 100 ps
+   * - access request, ``access_word``, ``access_select``, ``access_strb``, ``access_wdata``
+     - 40, 40
+     - -85.9
+     - -38.3
+     - logic depth: the same decode under the access enables, loaded across the die
+     - 90 ps
+   * - clock-gate enables of the loader and the register block
+     - 2, 0
+     - -52.9
+     - above +150
+     - logic depth: the same decode
+     - 60 ps
+   * - profile SRAM pins and the loader's copy (``m32``, ``field_*``) from the register block
+     - 15, 348
+     - -21.4
+     - +34.8
+     - logic depth and wire from the same decode
+     - 60 ps
+   * - ``smp_gate`` into ``u_input.processed_count``, ``drain_count``, ``sector_samples``
+     - 6, 38
+     - -75.0
+     - -64.5
+     - port budget: 13 cells behind the port
+     - 110 ps
+   * - ``rec_ready`` into ``u_map_ctrl.sent_count`` and ``waiting``
+     - 17, 23
+     - -72.6
+     - -29.5
+     - port budget: 15 to 17 cells behind the port
+     - 110 ps
+   * - ``rec_ready`` into ``u_map_ctrl.spare_record`` and ``out_record``
+     - 37, 63
+     - +15.6
+     - +89.6
+     - port budget: 6 to 7 cells, fan-out 30
+     - 40 ps
+   * - add-compare-select loop, ``u_acs.metric`` and ``u_survivor.survivor``
+     - 455, 476
+     - -63.1
+     - +30.4
+     - logic depth in a loop: the 4-term compare and the select, with metric fan-out 14 and pick fan-out 18
+     - 70 ps
+   * - statistics SRAM pins from the merge (``u_stats0`` to ``u_stats2``)
+     - 77, 126
+     - -59.3
+     - +106.4
+     - fan-out and wire: the live ``stats_ce`` selects more than 400 pin muxes over 120 um
+     - 70 ps
+   * - residual squares and products (``square0``, ``product0``, ``weight0``, ``total``)
+     - 33, 176
+     - -1.8
+     - +78.1
+     - logic depth
+     - 40 ps
+   * - whitening and branch metrics (``pred0``, ``pred1``, ``err0``, ``err1``, ``bm``)
+     - 0, 120
+     - +41.2
+     - +66.2
+     - logic depth, and wire from the whitening outputs
+     - 40 ps
+
+The register block, the access request and the two port groups are fixed in RTL, without a change in any cycle at the ports, and each change is listed in the README with its report. The loop and the arithmetic keep their structure, and timing repair gives them SLVT cells and larger drives where the routed report asks for it. The first run of the placed database through the clock tree and global routing, before any RTL change, already met setup at the clock tree stage after repair (38 cells swapped to SLVT, 11 upsized) and came to -0.02 ps at global routing (44 more swapped), with the port and register-block groups as the only violators before repair.
