@@ -111,6 +111,7 @@ module edenton_mds #(
   logic         mem_we;
   logic [10:0]  mem_addr;
   logic [1:0]   mem_select;
+  logic         mem_prof;
   logic [1:0]   mem_word;
   logic [31:0]  mem_wdata;
   logic [3:0]   mem_strb;
@@ -126,7 +127,7 @@ module edenton_mds #(
   logic         access_prof_ce;
   logic         access_prof_we;
   logic [7:0]   access_prof_addr;
-  logic         access_prof;       // the last read was of a profile memory
+  logic         access_prof;       // access is to a profile window
   logic [1:0]   access_select;
   logic [1:0]   access_word;
   logic [31:0]  access_wdata;
@@ -345,13 +346,17 @@ module edenton_mds #(
       access_prof_we <= mem_prof_we;
       access_prof_addr <= mem_prof_addr;
     end
-    if ((mem_stats_ce != '0) || mem_prof_ce) begin
-      access_prof <= mem_prof_ce;
-      access_select <= mem_select;
-      access_word <= mem_word;
-      access_wdata <= mem_wdata;
-      access_strb <= mem_strb;
-    end
+  end
+
+  // The window, word and bytes of an access come from the register block's flops and hold from
+  // its decode to its acknowledge, so they are copied in every cycle. Under the chip enables
+  // they missed a 1.000 ns cycle.
+  always_ff @(posedge csr_clk) begin
+    access_prof <= mem_prof;
+    access_select <= mem_select;
+    access_word <= mem_word;
+    access_wdata <= mem_wdata;
+    access_strb <= mem_strb;
   end
 
   // Row of the last read, its word for the engine and, for a statistics write, the row to write
@@ -408,12 +413,15 @@ module edenton_mds #(
 
   // STATISTICS MEMORIES
   // The merge reads and writes all three rows at once and always wins over the access engine.
+  // The write row is selected by the merge's registered write enable, not by stats_ce, which is
+  // too late for the 384 row bits at 1.000 ns. The two selects differ only in merge and variance
+  // read cycles that do not write.
   mds_sram_256x128 u_stats0 (
     .clk   (core_clk),
     .ce    (stats_ce || access_stats_ce[0]),
     .we    (stats_ce ? stats_we : access_stats_we),
     .addr  (stats_ce ? stats_addr : access_stats_addr),
-    .wdata (stats_ce ? stats_wdata[127:0] : access_row),
+    .wdata (stats_we ? stats_wdata[127:0] : access_row),
     .rdata (stats_rdata[127:0])
   );
 
@@ -422,7 +430,7 @@ module edenton_mds #(
     .ce    (stats_ce || access_stats_ce[1]),
     .we    (stats_ce ? stats_we : access_stats_we),
     .addr  (stats_ce ? stats_addr : access_stats_addr),
-    .wdata (stats_ce ? stats_wdata[255:128] : access_row),
+    .wdata (stats_we ? stats_wdata[255:128] : access_row),
     .rdata (stats_rdata[255:128])
   );
 
@@ -431,7 +439,7 @@ module edenton_mds #(
     .ce    (stats_ce || access_stats_ce[2]),
     .we    (stats_ce ? stats_we : access_stats_we),
     .addr  (stats_ce ? stats_addr : access_stats_addr),
-    .wdata (stats_ce ? stats_wdata[383:256] : access_row),
+    .wdata (stats_we ? stats_wdata[383:256] : access_row),
     .rdata (stats_rdata[383:256])
   );
 
@@ -614,6 +622,7 @@ module edenton_mds #(
     .mem_we             (mem_we),
     .mem_addr           (mem_addr),
     .mem_select         (mem_select),
+    .mem_prof           (mem_prof),
     .mem_word           (mem_word),
     .mem_wdata          (mem_wdata),
     .mem_strb           (mem_strb),

@@ -71,6 +71,7 @@ module mds_csr (
   output logic         mem_we,
   output logic [10:0]  mem_addr,
   output logic [1:0]   mem_select,
+  output logic         mem_prof,      // access is to a profile window
   output logic [1:0]   mem_word,
   output logic [31:0]  mem_wdata,
   output logic [3:0]   mem_strb,
@@ -100,6 +101,29 @@ module mds_csr (
   localparam logic [3:0] REG_CAPTURE_CTRL = 4'd13;
   localparam logic [3:0] REG_CAPTURE_PTR = 4'd14;
 
+  typedef struct packed {
+    logic        is_reg;
+    logic        is_prof;
+    logic        is_stats;
+    logic        is_map;
+    logic        is_cap;
+    logic        reg_writable;
+    logic        reg_error;
+    logic        mem_error;         // without the frozen check of the capture window
+    logic        is_commit;
+    logic        uses_prof;
+    logic        prof_request;
+    logic        prof_write;
+    logic        clears_profile;
+    logic        arms_capture;
+    logic        clears_events;
+    logic        sets_irq_enable;
+    logic [1:0]  select;
+    logic [1:0]  word;
+    logic [10:0] address;
+    logic [5:0]  stage_word;        // word of the staged profile, one-hot
+  } decode_t;
+
   typedef enum logic [3:0] {
     S_IDLE,
     S_DECODE,
@@ -123,6 +147,8 @@ module mds_csr (
   logic [3:0]   strb;
   logic [5:0]   events;
   logic [5:0]   irq_enable;
+  decode_t      request;
+  decode_t      decode;
 
   logic         is_reg;
   logic         is_prof;
@@ -131,8 +157,6 @@ module mds_csr (
   logic         is_cap;
   logic [3:0]   reg_index;
   logic [1:0]   word;
-  logic         reg_read_only;
-  logic         reg_mapped;
   logic         mem_error;
   logic         engine_active;
   logic         issue_read;
@@ -165,34 +189,67 @@ module mds_csr (
   logic         prof_read;
 
   // DECODE
-  // The captured address is paddr[15:2].
-  assign is_reg = addr[13:4] == '0;
-  assign is_prof = (addr[13:11] == 3'b001) && (addr[10:9] != 2'b11);
-  assign is_stats = (addr[13:12] == 2'b01) && (addr[11:10] != 2'b11);
-  assign is_map = addr[13:12] == 2'b10;
-  assign is_cap = addr[13:9] == 5'b11000;
-  assign reg_index = addr[3:0];
-  assign mem_select = is_prof ? addr[10:9] : addr[11:10];
-
+  // The captured address is paddr[15:2]. The request is decoded as it is taken, so every flag
+  // below comes from a flop. The address decode was 15 cells deep and could not feed the staged
+  // profile, the memory requests or the engine within a 1.000 ns cycle.
   always_comb begin
-    word = {1'b0, addr[0]};
-    mem_addr = {3'b000, addr[9:2]};
-    if (is_prof || is_cap) begin
-      mem_addr = {3'b000, addr[8:1]};
-    end else if (is_stats) begin
-      word = addr[1:0];
-    end else if (is_map) begin
-      mem_addr = addr[11:1];
+    logic [3:0] index;
+    logic       mapped;
+    logic       read_only;
+
+    index = req_addr[3:0];
+    request.is_reg = req_addr[13:4] == '0;
+    request.is_prof = (req_addr[13:11] == 3'b001) && (req_addr[10:9] != 2'b11);
+    request.is_stats = (req_addr[13:12] == 2'b01) && (req_addr[11:10] != 2'b11);
+    request.is_map = req_addr[13:12] == 2'b10;
+    request.is_cap = req_addr[13:9] == 5'b11000;
+    request.select = request.is_prof ? req_addr[10:9] : req_addr[11:10];
+
+    request.word = {1'b0, req_addr[0]};
+    request.address = {3'b000, req_addr[9:2]};
+    if (request.is_prof || request.is_cap) begin
+      request.address = {3'b000, req_addr[8:1]};
+    end else if (request.is_stats) begin
+      request.word = req_addr[1:0];
+    end else if (request.is_map) begin
+      request.address = req_addr[11:1];
+    end
+
+    mapped = index != 4'd15;
+    read_only = (index == REG_ID) || (index == REG_STATUS) || (index == REG_SECTORS) ||
+                (index == REG_SECTOR_SAMPLES) || (index == REG_MAP_STATUS) || (index == REG_MAP_DROPS) ||
+                (index == REG_CAPTURE_PTR);
+    request.reg_writable = req_write && request.is_reg && mapped && !read_only;
+    request.reg_error = !mapped || (req_write && read_only);
+    request.mem_error = !(request.is_prof || request.is_stats || request.is_map || request.is_cap) ||
+                        (req_write && (request.is_map || request.is_cap));
+
+    request.is_commit = request.is_reg && req_write && (index == REG_PROFILE_COMMIT);
+    request.uses_prof = request.is_prof || request.is_commit;
+    request.prof_request = request.is_prof ||
+                           (request.is_reg && ((index == REG_TARGET) || (index == REG_PROFILE_COMMIT)));
+    request.prof_write = request.is_prof && req_write;
+    request.clears_profile = request.reg_writable && ((index == REG_TARGET) || (index == REG_PROFILE_COMMIT));
+    request.arms_capture = request.reg_writable && (index == REG_CAPTURE_CTRL) && req_strb[2] && req_wdata[16];
+    request.clears_events = request.reg_writable && (index == REG_EVENTS) && req_strb[0];
+    request.sets_irq_enable = request.reg_writable && (index == REG_IRQ_ENABLE) && req_strb[0];
+
+    for (int w = 0; w < 6; w++) begin
+      request.stage_word[w] = {req_addr[10:9], req_addr[0]} == 3'(w);
     end
   end
 
-  assign reg_mapped = reg_index != 4'd15;
-  assign reg_read_only = (reg_index == REG_ID) || (reg_index == REG_STATUS) ||
-                         (reg_index == REG_SECTORS) || (reg_index == REG_SECTOR_SAMPLES) ||
-                         (reg_index == REG_MAP_STATUS) || (reg_index == REG_MAP_DROPS) ||
-                         (reg_index == REG_CAPTURE_PTR);
-  assign mem_error = !(is_prof || is_stats || is_map || is_cap) ||
-                     (write && (is_map || is_cap)) || (is_cap && !frozen);
+  assign is_reg = decode.is_reg;
+  assign is_prof = decode.is_prof;
+  assign is_stats = decode.is_stats;
+  assign is_map = decode.is_map;
+  assign is_cap = decode.is_cap;
+  assign reg_index = addr[3:0];
+  assign mem_select = decode.select;
+  assign mem_prof = decode.is_prof;
+  assign word = decode.word;
+  assign mem_addr = decode.address;
+  assign mem_error = decode.mem_error || (is_cap && !frozen);
 
   // REGISTER READ
   always_comb begin
@@ -218,11 +275,11 @@ module mds_csr (
   end
 
   // REGISTER WRITE
-  assign reg_write = (state == S_DECODE) && write && is_reg && reg_mapped && !reg_read_only;
+  assign reg_write = (state == S_DECODE) && decode.reg_writable;
   assign byte_mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
 
-  assign profile_clear = reg_write && ((reg_index == REG_TARGET) || (reg_index == REG_PROFILE_COMMIT));
-  assign capture_arm = reg_write && (reg_index == REG_CAPTURE_CTRL) && strb[2] && wdata[16];
+  assign profile_clear = (state == S_DECODE) && decode.clears_profile;
+  assign capture_arm = (state == S_DECODE) && decode.arms_capture;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -282,9 +339,9 @@ module mds_csr (
   // An event in the cycle of a clearing write leaves its bit set.
   assign events_set = {event_capture_done, event_record, event_overflow, event_no_profile,
                        event_late_zone, event_short_gap};
-  assign events_clear = (reg_write && (reg_index == REG_EVENTS) && strb[0]) ? wdata[5:0] : '0;
+  assign events_clear = ((state == S_DECODE) && decode.clears_events) ? wdata[5:0] : '0;
   assign events_next = (events & ~events_clear) | events_set;
-  assign irq_enable_next = (reg_write && (reg_index == REG_IRQ_ENABLE) && strb[0]) ? wdata[5:0] : irq_enable;
+  assign irq_enable_next = ((state == S_DECODE) && decode.sets_irq_enable) ? wdata[5:0] : irq_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -304,11 +361,10 @@ module mds_csr (
   // A profile access claims the memories for one cycle before reading, and backs off
   // if a load started in the cycle of the claim.
   assign engine_active = (state != S_IDLE) && (state != S_ACK);
-  assign is_commit = is_reg && write && (reg_index == REG_PROFILE_COMMIT);
-  assign uses_prof = is_prof || is_commit;
+  assign is_commit = decode.is_commit;
+  assign uses_prof = decode.uses_prof;
   assign apb_prof_busy = ((state == S_CLAIM) || (state == S_ISSUE)) && uses_prof;
-  assign apb_prof_req = engine_active &&
-                        (is_prof || (is_reg && ((reg_index == REG_TARGET) || (reg_index == REG_PROFILE_COMMIT))));
+  assign apb_prof_req = engine_active && decode.prof_request;
   assign apb_stats_req = engine_active && is_stats;
   assign map_read = (state == S_WAIT) && is_map;
 
@@ -364,10 +420,10 @@ module mds_csr (
   // whole old or a whole new profile. Reads of the windows return the memories.
   assign prof_free = (state == S_CLAIM) && !load_busy && !prof_ce;
   assign stage_hit = stage_valid && (stage_zone == mem_addr[7:0]);
-  assign flush = prof_free && stage_valid && (is_commit || (is_prof && write && !stage_hit));
+  assign flush = prof_free && stage_valid && (is_commit || (decode.prof_write && !stage_hit));
   assign prof_read = prof_free && !flush && is_prof && !(write && stage_hit);
-  assign stage_merge = prof_free && is_prof && write && stage_hit;
-  assign stage_fill = (state == S_FETCH) && is_prof && write;
+  assign stage_merge = prof_free && decode.prof_write && stage_hit;
+  assign stage_fill = (state == S_FETCH) && decode.prof_write;
 
   assign mem_prof_ce = flush || prof_read;
   assign mem_prof_we = flush;
@@ -378,7 +434,7 @@ module mds_csr (
 
   always_comb begin
     for (int w = 0; w < 6; w++) begin
-      if ({mem_select, addr[0]} == 3'(w)) begin
+      if (decode.stage_word[w]) begin
         stage_merged[32 * w +: 32] = (stage_base[32 * w +: 32] & ~byte_mask) | (wdata & byte_mask);
       end else begin
         stage_merged[32 * w +: 32] = stage_base[32 * w +: 32];
@@ -514,7 +570,7 @@ module mds_csr (
       idle <= (state_next == S_IDLE) && !stale_next;
       ack <= state_next == S_ACK;
       if (state == S_DECODE) begin
-        ack_err <= is_reg ? (!reg_mapped || (write && reg_read_only)) : mem_error;
+        ack_err <= is_reg ? decode.reg_error : mem_error;
       end else if (state == S_DATA) begin
         ack_err <= 1'b0;
       end
@@ -528,6 +584,7 @@ module mds_csr (
       addr <= req_addr;
       wdata <= req_wdata;
       strb <= req_strb;
+      decode <= request;
     end
   end
 

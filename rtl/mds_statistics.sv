@@ -257,7 +257,6 @@ module mds_statistics #(
     // The rows are read again in every cycle of the merge, because the SRAM's
     // output is only defined in the cycle after a read.
     stats_ce = merge_start || merging || variance_read;
-    stats_we = merging && step == 6'(WRITE_STEP);
     stats_addr = merging ? merge_zone : sector_zone;
   end
 
@@ -268,6 +267,16 @@ module mds_statistics #(
     end else begin
       variance_wait <= (pair_first || variance_wait) && !variance_read;
       variance_load <= variance_read;
+    end
+  end
+
+  // The write enable is registered, high while step is at WRITE_STEP, so it can also select the
+  // row written at the SRAM pins.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stats_we <= 1'b0;
+    end else begin
+      stats_we <= merging && !merge_start && (step == 6'(WRITE_STEP - 1));
     end
   end
 
