@@ -142,7 +142,7 @@ module mds_csr (
   logic         stale_next;
   logic [3:0]   settle;
   logic         write;
-  logic [13:0]  addr;
+  logic [3:0]   reg_index;
   logic [31:0]  wdata;
   logic [3:0]   strb;
   logic [5:0]   events;
@@ -155,7 +155,6 @@ module mds_csr (
   logic         is_stats;
   logic         is_map;
   logic         is_cap;
-  logic [3:0]   reg_index;
   logic [1:0]   word;
   logic         mem_error;
   logic         engine_active;
@@ -244,7 +243,6 @@ module mds_csr (
   assign is_stats = decode.is_stats;
   assign is_map = decode.is_map;
   assign is_cap = decode.is_cap;
-  assign reg_index = addr[3:0];
   assign mem_select = decode.select;
   assign mem_prof = decode.is_prof;
   assign word = decode.word;
@@ -581,7 +579,7 @@ module mds_csr (
   always_ff @(posedge clk) begin
     if ((state == S_IDLE) && req) begin
       write <= req_write;
-      addr <= req_addr;
+      reg_index <= req_addr[3:0];
       wdata <= req_wdata;
       strb <= req_strb;
       decode <= request;
