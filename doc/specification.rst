@@ -213,6 +213,12 @@ The fakerams are single-port with no write mask, so an APB write of statistics i
 
 The register block sits on the south edge, far from the statistics SRAMs on the north edge and the profile SRAMs in the north-west, so its requests to them are registered next to those SRAMs. Chip enable, write enable and address come from flops there, and so does the statistics write row, which is the row as read with the written bytes merged in. The read word is registered there as well before it goes south. A request reaches the SRAMs a cycle after the register block issues it, so a statistics access or a profile read takes two cycles more than with unregistered requests, and a profile write that fetches its zone one more. The merge and the variance read still win at the SRAM pins, so a statistics read that meets one of them in its SRAM cycle is issued again. A write cannot meet either in its write cycle. It is issued only while ``STATS_BUSY`` is low, and ``STATS_BUSY`` rises at a recorded sector's fall and stays high through the drain to the merge, which starts only at the drain's end, many cycles after the fall, so no merge starts in the three cycles of a write. The variance read waits for an APB write in its data cycle. Release 1.0 had a branch that started a write over with its read after a merge took its write cycle; since release 1.1 raised ``STATS_BUSY`` at every recorded fall, no input reaches it, so release 2.0 removes it, and the assertion ``stats_write_alone`` in the register block fails any bench run in which a merge or variance read meets a write cycle. The loader is held off from the cycle the register block claims the profile SRAMs until its registered request has been served. Profile words are merged into a 192-bit staged profile in the register block and written to the three profile SRAMs in one cycle, so a load never sees part of a rewrite. The stage is 201 flops: the profile, its zone and a valid bit. The register file has separate read and write ports and a bit mask. Every macro is behind an ``mds_sram_*`` wrapper, and each has a typical-only Liberty view, so figures that rest on it are estimates.
 
+The register block decodes a request in the cycle it takes the request from the APB side, and keeps the result in flops beside the held request: the window flags, the register checks, the memory address, word and select, the one-hot word of the staged profile, and the register writes that clear the profile, arm the capture or change ``EVENTS`` and ``IRQ_ENABLE``. The staged profile's merge select and byte mask, the engine's branches and the requests to the loader all start from these flops. Decoded from the held address, the chain was about 15 cells deep, and in release 1.1's routed layout timed at SS with a 1.000 ns period the staged profile missed by 96 ps. The flags change only when a request is taken, so every cycle is as before.
+
+The window, word, byte strobes and write data of an access are copied into their registers next to the SRAMs in every cycle of the register block's clock instead of with the chip enables. They come from flops of the register block that hold from the decode to the acknowledge, so every fetch sees the values of its own access. Loaded with the chip enables, whose logic runs through the engine, they missed by up to 86 ps in the same timing.
+
+The statistics write row at the SRAM pins is selected by the merge's write enable ``stats_we``, which is now a flop in the statistics unit, instead of by ``stats_ce``. ``stats_ce`` reached the 384 row bits through a fan-out of 60 and wires of 120 um, and missed by 59 ps in the same timing. The two selects differ only in merge and variance read cycles that do not write, so the written rows are the same. Chip enable, write enable and address still follow ``stats_ce``.
+
 Clocks, resets and test
 -----------------------
 
