@@ -328,6 +328,8 @@ The macros are placed from the data flow:
 - the two capture SRAMs on the south edge, east half, and the APB and scan pins with the registers on the west half,
 - the whitening filter, the branch-metric array and the add-compare-select in the centre, which is the densest logic.
 
+Release 2.0 takes the place of release 1.1 in the chip, so it keeps the outline, the position, layer and order of every pin, and the supply straps of release 1.1. The floorplan check compares every signal pin of the placed database, within 1 nm, with a table (``scripts/pins_release_1_1.txt``) that ``scripts/lef_pins.py`` generates from the abstract LEF of release 1.1.
+
 Power grid
 ----------
 

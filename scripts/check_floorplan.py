@@ -22,6 +22,8 @@ PIN_LAYERS = ("M4", "M5")
 PIN_SIDES = (("core_clk", "west"), ("core_rst_n", "west"), ("smp_", "west"), ("rec_", "east"),
              ("apb_", "south"), ("scan_", "south"))
 SCAN_ENABLE = "scan_en"
+RELEASE_PINS = "scripts/pins_release_1_1.txt"
+PIN_TOLERANCE_UM = 0.001
 
 database = sys.argv[1]
 settings = sys.argv[2] if len(sys.argv) > 2 else "flow/config.tcl"
@@ -185,6 +187,85 @@ for bterm in signal_ports:
             if not edge[side] or box.getTechLayer().getName() not in PIN_LAYERS:
                 wrong.append(f"{name} on {box.getTechLayer().getName()} off the {side} edge")
 report("pins/sides", not wrong, f"{len(signal_ports)} signal ports" + (f", first miss {wrong[0]}" if wrong else ""))
+
+# PINS OF RELEASE 1.1
+released = {}
+with open(RELEASE_PINS) as handle:
+    for line in handle:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "die":
+            released_die = tuple(round(float(value) * dbu) for value in words[1:3])
+        else:
+            name, direction, layer = words[1:4]
+            entry = released.setdefault(name, {"direction": direction, "shapes": []})
+            entry["shapes"].append((layer, tuple(round(float(value) * dbu) for value in words[4:8])))
+placed_pins = {}
+for bterm in signal_ports:
+    shapes = [(box.getTechLayer().getName(), (box.xMin() - die.xMin(), box.yMin() - die.yMin(),
+                                              box.xMax() - die.xMin(), box.yMax() - die.yMin()))
+              for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    placed_pins[bterm.getName()] = {"direction": bterm.getIoType(), "shapes": shapes}
+
+
+def corners(shape):
+    return "(" + ", ".join(f"{um(value):.3f}" for value in shape[1]) + ")"
+
+
+differences = []
+if (die.dx(), die.dy()) != released_die:
+    differences.append(f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, "
+                       f"release 1.1 {um(released_die[0]):.3f} x {um(released_die[1]):.3f} um")
+for name, old in released.items():
+    new = placed_pins.get(name)
+    if new is None:
+        differences.append(f"{name} missing")
+        continue
+    if new["direction"] != old["direction"]:
+        differences.append(f"{name} {new['direction']}, release 1.1 {old['direction']}")
+    old_shapes, new_shapes = sorted(old["shapes"]), sorted(new["shapes"])
+    if len(old_shapes) != len(new_shapes):
+        differences.append(f"{name} with {len(new_shapes)} shapes, release 1.1 {len(old_shapes)}")
+        continue
+    for before, after in zip(old_shapes, new_shapes):
+        if before[0] != after[0]:
+            differences.append(f"{name} on {after[0]}, release 1.1 {before[0]}")
+        elif any(abs(one - two) > PIN_TOLERANCE_UM * dbu for one, two in zip(before[1], after[1])):
+            differences.append(f"{name} at {corners(after)}, release 1.1 {corners(before)} um")
+differences += [f"{name} not in release 1.1" for name in placed_pins if name not in released]
+
+
+def edge_order(pins, width, height):
+    """Pin names along each die edge, west and east from the south, south and north from the west."""
+    edges = {}
+    for name, pin in pins.items():
+        if not pin["shapes"]:
+            continue
+        x1, y1, x2, y2 = pin["shapes"][0][1]
+        edge = "west" if x1 == 0 else "east" if x2 == width else "south" if y1 == 0 else \
+            "north" if y2 == height else "inside"
+        along = y1 if edge in ("west", "east") else x1
+        edges.setdefault(edge, []).append((along, name))
+    return {edge: [name for along, name in sorted(names)] for edge, names in edges.items()}
+
+
+old_order = edge_order(released, *released_die)
+new_order = edge_order(placed_pins, die.dx(), die.dy())
+for edge in sorted(set(old_order) | set(new_order)):
+    old_names, new_names = old_order.get(edge, []), new_order.get(edge, [])
+    if old_names != new_names:
+        index = next((index for index, (one, two) in enumerate(zip(old_names, new_names)) if one != two),
+                     min(len(old_names), len(new_names)))
+        differences.append(f"{edge} edge order from pin {index + 1}, "
+                           f"{new_names[index] if index < len(new_names) else 'none'} where release 1.1 has "
+                           f"{old_names[index] if index < len(old_names) else 'none'}")
+edge_counts = ", ".join(f"{len(names)} {edge}" for edge, names in sorted(old_order.items()))
+report("pins/release", not differences,
+       f"{len(differences)} difference{'s' if len(differences) > 1 else ''} from release 1.1, "
+       f"first {differences[0]}" if differences else
+       f"{len(released)} signal pins as in release 1.1 within {PIN_TOLERANCE_UM * 1000:.0f} nm ({edge_counts}), "
+       f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um")
 
 # ROUTING LAYERS
 with open(settings) as handle:
