@@ -128,15 +128,17 @@ check-floorplan: $(PLACED)
 
 # The check must fail on a damaged copy of the placed database, item by item.
 FAULT_ITEMS := macros/u_delay_line/pins pins/sides halos reserved/M6/tracks reserved/M7/shapes layers/signal \
-  macros/overlap supply/connected
+  macros/overlap supply/connected pins/release
 check-floorplan-fault: $(PLACED) check-floorplan-edge
-	@mkdir -p $(BUILD)/cases
+	@mkdir -p $(BUILD)/cases $(LOGS)
 	$(ODB_SCRIPT) tests/cases/floorplan_faults.py $(PLACED) $(BUILD)/cases/faulty.odb > $(LOGS)/faults.log 2>&1 || (tail $(LOGS)/faults.log; false)
 	@if $(ODB_SCRIPT) scripts/check_floorplan.py $(BUILD)/cases/faulty.odb tests/cases/floorplan_layers_m8.tcl \
 	  > $(BUILD)/cases/check_faulty.txt 2>&1; then echo "check_floorplan passed a faulty database"; exit 1; fi
 	@for item in $(FAULT_ITEMS); do \
 	  grep -q "^FAIL $$item:" $(BUILD)/cases/check_faulty.txt || { echo "missed: $$item"; exit 1; }; \
 	done
+	@grep -q "^FAIL pins/release: .* first core_clk at " $(BUILD)/cases/check_faulty.txt || \
+	  { echo "check_floorplan missed the moved core_clk pin"; exit 1; }
 	@grep -E "^(FAIL|FLOORPLAN)" $(BUILD)/cases/check_faulty.txt
 
 # At the core that synthesis gave before the freeze (149.418 x 238.950 um), make_tracks ends the M6

@@ -31,6 +31,17 @@ odb.dbBox.create(bpin, technology.findLayer("M4"), die.xMin(), die.yMin() + 5 * 
                  die.xMin() + 300, die.yMin() + 5 * dbu + 24)
 bpin.setPlacementStatus("FIRM")
 
+# CLOCK PIN ONE TRACK NORTH
+core_clk = block.findBTerm("core_clk")
+box = core_clk.getBPins()[0].getBoxes()[0]
+layer = box.getTechLayer()
+corners = (box.xMin(), box.yMin() + layer.getPitch(), box.xMax(), box.yMax() + layer.getPitch())
+for bpin in list(core_clk.getBPins()):
+    odb.dbBPin.destroy(bpin)
+bpin = odb.dbBPin.create(core_clk)
+odb.dbBox.create(bpin, layer, *corners)
+bpin.setPlacementStatus("FIRM")
+
 # CELL IN A HALO
 defect_map = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_2048x39")
 cell = next(inst for inst in block.getInsts()
@@ -62,6 +73,6 @@ captures[1].setPlacementStatus("PLACED")
 captures[1].setLocation(first.xMin() + dbu, first.yMin())
 captures[1].setPlacementStatus("FIRM")
 
-print("faults: delay line R0, rec_valid west, a cell beside the defect map, a VDD strap on M7 track 4, "
-      "M6 track 4 routable, a tap off VDD, the capture SRAMs overlapping")
+print("faults: delay line R0, rec_valid west, core_clk one track north, a cell beside the defect map, "
+      "a VDD strap on M7 track 4, M6 track 4 routable, a tap off VDD, the capture SRAMs overlapping")
 design.writeDb(target)
