@@ -50,6 +50,8 @@ module mds_input (
   logic       zone_known;
   logic       draining;
   logic [5:0] drain_count;
+  logic [15:0] position_plus_one;   // in_pos + 1
+  logic [15:0] processed_plus_one;  // processed_count + 1
 
   logic       rise;
   logic       fall;
@@ -87,12 +89,15 @@ module mds_input (
     in_zone <= smp_zone;
   end
 
+  // The gate arrives late, so the position takes its next value from a register set a cycle
+  // ahead, and the gate only selects it. A plain increment folds the gate into the carry chain.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_gate <= 1'b1;
       in_valid <= 1'b0;
       in_first <= 1'b0;
       in_pos <= '0;
+      position_plus_one <= 16'd1;
       sector_zone <= '0;
     end else begin
       in_gate <= smp_gate;
@@ -100,9 +105,11 @@ module mds_input (
       in_first <= accept;
       if (accept) begin
         in_pos <= '0;
+        position_plus_one <= 16'd1;
         sector_zone <= smp_zone;
       end else if (smp_gate && in_valid) begin
-        in_pos <= in_pos + 16'd1;
+        in_pos <= position_plus_one;
+        position_plus_one <= in_pos + 16'd2;
       end
     end
   end
@@ -182,14 +189,17 @@ module mds_input (
   end
 
   // COUNTERS
+  // The processed count steps to a value prepared a cycle ahead, as the position does.
   always_ff @(posedge clk) begin
     if (rst) begin
       processed_count <= '0;
+      processed_plus_one <= 16'd1;
       dropped_count <= '0;
       sector_samples <= '0;
     end else begin
       if (accept) begin
-        processed_count <= processed_count + 16'd1;
+        processed_count <= processed_plus_one;
+        processed_plus_one <= processed_count + 16'd2;
       end
       if ((event_short_gap || event_late_zone || event_no_profile) && (dropped_count != '1)) begin
         dropped_count <= dropped_count + 16'd1;
