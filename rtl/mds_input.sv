@@ -115,7 +115,9 @@ module mds_input (
   end
 
   // GAP AND DRAIN
-  // The gap counts as met after reset, and drained holds until the first sector.
+  // The gap counts as met after reset, and drained holds until the first sector. Both compare the
+  // count before its update, so the late gate only masks the result instead of passing through
+  // the reset of the count and the comparator.
   always_ff @(posedge clk) begin
     if (rst) begin
       sector_open <= 1'b0;
@@ -125,8 +127,8 @@ module mds_input (
     end else begin
       sector_open <= sector_open_next;
       since_fall <= since_fall_next;
-      gap_met <= since_fall_next >= 7'(GAP_CYCLES - 1);
-      drained <= !sector_open_next && (since_fall_next >= 7'(DRAIN_CYCLES));
+      gap_met <= !fall && (since_fall >= 7'(GAP_CYCLES - 2));
+      drained <= !sector_open && (since_fall >= 7'(DRAIN_CYCLES - 1)) && (in_gate || !smp_gate);
     end
   end
 
