@@ -38,6 +38,9 @@ module mds_defect_map (
   logic [10:0] read_addr;          // next record to fetch
   logic        fetch_pending;      // read issued last cycle
   logic [13:0] sent_count;
+  logic [13:0] sent_plus_one;      // sent_count + 1
+  logic [11:0] waiting_if_kept;
+  logic [11:0] waiting_if_sent;
   logic        spare_valid;        // skid register behind the output register
   logic [38:0] spare_record;
   logic [38:0] out_record;
@@ -94,6 +97,12 @@ module mds_defect_map (
   // RING POINTERS
   assign sent = rec_valid && rec_ready;
 
+  // rec_ready arrives late, so the counts it moves only select between values prepared from
+  // registers. A plain increment folds it into the carry chain. After a send, waiting is the fill
+  // of the ring from the next sequence number to the write address, which is never 2048.
+  assign waiting_if_kept = waiting + 12'(accept_write);
+  assign waiting_if_sent = {1'b0, write_addr + 11'(accept_write) - sent_plus_one[10:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_addr <= '0;
@@ -101,6 +110,7 @@ module mds_defect_map (
       waiting <= '0;
       drops <= '0;
       sent_count <= '0;
+      sent_plus_one <= 14'd1;
     end else begin
       if (accept_write) begin
         write_addr <= write_addr + 11'd1;
@@ -109,14 +119,10 @@ module mds_defect_map (
         read_addr <= read_addr + 11'd1;
       end
       if (sent) begin
-        sent_count <= sent_count + 14'd1;
+        sent_count <= sent_plus_one;
+        sent_plus_one <= sent_count + 14'd2;
       end
-      // rec_ready arrives late, so it only selects between precomputed counts
-      if (accept_write && !sent) begin
-        waiting <= waiting + 12'd1;
-      end else if (sent && !accept_write) begin
-        waiting <= waiting - 12'd1;
-      end
+      waiting <= sent ? waiting_if_sent : waiting_if_kept;
       if (event_overflow && (drops != '1)) begin
         drops <= drops + 16'd1;
       end
