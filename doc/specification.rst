@@ -362,3 +362,5 @@ The port budgets leave about 500 ps inside the block, so inputs are registered r
    * - south ``apb_*``, input and output
      - 2,200
      - 2,770
+
+At 1.000 ns the west inputs leave about 470 ps inside the block and ``rec_ready`` about 410 ps, less the difference in clock insertion, which is too little for an adder or a comparator behind a port. Only a shallow function of ``smp_gate`` and ``rec_ready`` therefore stands before the first register, and the rest is computed from registered state. In the input register the gate is combined with ``in_gate``, ``gap_met`` and ``in_valid`` and then selects between values that do not depend on the ports. The position and the processed count step to copies of their next values that are registered beside them, and ``gap_met`` and ``drained`` compare the gap count before its update, with the gate masking the result. In the map control the sent count steps to a registered copy of its next value as well. After a send, ``waiting`` is the fill of the ring from the next sequence number to the write address, which is never 2,048, so both of its next values are formed without ``rec_ready``. The copies are kept in step with their counters from reset, so the ports see the same values in every cycle. In the output and spare records ``rec_ready`` enters the load condition of every bit, and most of that path is the buffering for its 78 loads.
