@@ -50,6 +50,8 @@ module mds_input (
   logic       zone_known;
   logic       draining;
   logic [5:0] drain_count;
+  logic [15:0] position_plus_one;   // in_pos + 1
+  logic [15:0] processed_plus_one;  // processed_count + 1
 
   logic       rise;
   logic       fall;
@@ -87,12 +89,15 @@ module mds_input (
     in_zone <= smp_zone;
   end
 
+  // The gate arrives late, so the position takes its next value from a register set a cycle
+  // ahead, and the gate only selects it. A plain increment folds the gate into the carry chain.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_gate <= 1'b1;
       in_valid <= 1'b0;
       in_first <= 1'b0;
       in_pos <= '0;
+      position_plus_one <= 16'd1;
       sector_zone <= '0;
     end else begin
       in_gate <= smp_gate;
@@ -100,15 +105,19 @@ module mds_input (
       in_first <= accept;
       if (accept) begin
         in_pos <= '0;
+        position_plus_one <= 16'd1;
         sector_zone <= smp_zone;
       end else if (smp_gate && in_valid) begin
-        in_pos <= in_pos + 16'd1;
+        in_pos <= position_plus_one;
+        position_plus_one <= in_pos + 16'd2;
       end
     end
   end
 
   // GAP AND DRAIN
-  // The gap counts as met after reset, and drained holds until the first sector.
+  // The gap counts as met after reset, and drained holds until the first sector. Both compare the
+  // count before its update, so the late gate only masks the result instead of passing through
+  // the reset of the count and the comparator.
   always_ff @(posedge clk) begin
     if (rst) begin
       sector_open <= 1'b0;
@@ -118,8 +127,8 @@ module mds_input (
     end else begin
       sector_open <= sector_open_next;
       since_fall <= since_fall_next;
-      gap_met <= since_fall_next >= 7'(GAP_CYCLES - 1);
-      drained <= !sector_open_next && (since_fall_next >= 7'(DRAIN_CYCLES));
+      gap_met <= !fall && (since_fall >= 7'(GAP_CYCLES - 2));
+      drained <= !sector_open && (since_fall >= 7'(DRAIN_CYCLES - 1)) && (in_gate || !smp_gate);
     end
   end
 
@@ -182,14 +191,17 @@ module mds_input (
   end
 
   // COUNTERS
+  // The processed count steps to a value prepared a cycle ahead, as the position does.
   always_ff @(posedge clk) begin
     if (rst) begin
       processed_count <= '0;
+      processed_plus_one <= 16'd1;
       dropped_count <= '0;
       sector_samples <= '0;
     end else begin
       if (accept) begin
-        processed_count <= processed_count + 16'd1;
+        processed_count <= processed_plus_one;
+        processed_plus_one <= processed_count + 16'd2;
       end
       if ((event_short_gap || event_late_zone || event_no_profile) && (dropped_count != '1)) begin
         dropped_count <= dropped_count + 16'd1;
