@@ -306,7 +306,8 @@ $(RULE_REPORT): $(BUILD)/final.odb scripts/rule_report.py $(wildcard $(IDLE_RESU
 # The folder is timed once more in plain OpenSTA, from its own files and the kit's Liberty only.
 handoff: final gds views $(HANDOFF_SPEF) $(HANDOFF_SDC_FILES) $(HANDOFF_SDC_CHECKS) $(RULE_REPORT)
 	scripts/check_lef.py $(VIEWS)/edenton_mds.lef
-	python3 scripts/handoff.py --flow $(BUILD) --signoff $(HANDOFF_SIGNOFF) --rules $(RULE_REPORT) --out $(HANDOFF)
+	python3 scripts/handoff.py --flow $(BUILD) --signoff $(HANDOFF_SIGNOFF) --rules $(RULE_REPORT) --out $(HANDOFF) \
+	  --config signoff/$(CONFIG).toml
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_EXPECT=$(HANDOFF_SDC)/$${mode}_slow_write.slack.rpt \
 	    sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(LOGS)/handoff_sta_$$mode.log 2>&1; \

@@ -333,7 +333,7 @@ Release 2.0 takes the place of release 1.1 in the chip, so it keeps the outline,
 Power grid
 ----------
 
-Power runs on M1 and M2 rails, M5 straps, and an M8 and M9 mesh with the block's supply pins on the M9 straps. M6 and M7 carry no straps, only via stacks placed off the reserved tracks. The SRAM supply pins on M4 join the M5 straps, and M5 is the only sideways path under M8, so at least two M8 straps of each net cross every SRAM, no more than 14 um apart. With one strap, the delay line alone at 4 mW drops about 20 mV through M5, against 21 mV (3% of 0.7 V). The static drop is judged at 4 mW per SRAM, which is an estimate. The straps stand at 2.56 um on M5, 5.12 um on M8 and 10.24 um on M9 (each net at that pitch), because each M5 strap reaches M8 only through single-cut stacks. At twice these pitches the delay line dropped 6.3% of VDD in the first routed sign-off run.
+Power runs on M1 and M2 rails, M5 straps, and an M8 and M9 mesh with the block's supply pins on the M9 straps. M6 and M7 carry no straps, only via stacks placed off the reserved tracks. The SRAM supply pins on M4 join the M5 straps, and M5 is the only sideways path under M8, so at least two M8 straps of each net cross every SRAM, no more than 14 um apart. With one strap, the delay line alone at 4 mW drops about 20 mV through M5, against 21 mV (3% of 0.7 V). The static drop is judged at 4.5 mW per SRAM at 1 GHz (4 mW at 900 MHz in release 1.x), which is an estimate. The straps stand at 2.56 um on M5, 5.12 um on M8 and 10.24 um on M9 (each net at that pitch), because each M5 strap reaches M8 only through single-cut stacks. At twice these pitches the delay line dropped 6.3% of VDD in the first routed sign-off run.
 
 Product rules
 -------------

@@ -34,7 +34,7 @@ proc strap_offset {first_edge width grid_start} {
 }
 
 # CORE GRID
-# The straps are dense enough to feed each SRAM's 4 mW through a dozen or more M5 to M8 stacks,
+# The straps are dense enough to feed each SRAM's 4.5 mW through a dozen or more M5 to M8 stacks,
 # because a single-cut stack is the grid's largest resistance. At half these pitches the delay
 # line dropped 6.3% against the 3% limit.
 set m5_width 0.120

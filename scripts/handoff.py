@@ -6,6 +6,7 @@ import os
 import re
 import shutil
 import sys
+import tomllib
 
 TOP = "edenton_mds"
 MODES = ("func", "shift")
@@ -19,6 +20,7 @@ parser.add_argument("--flow", default="build/flow")
 parser.add_argument("--signoff", default=f"build/signoff/{TOP}")
 parser.add_argument("--rules", default="build/checks/rule_report.txt")
 parser.add_argument("--out", default="build/handoff")
+parser.add_argument("--config", default=f"signoff/{TOP}_1ghz.toml")
 arguments = parser.parse_args()
 views = os.path.join(arguments.flow, "views")
 sdc_dir = os.path.join(arguments.flow, "handoff_sdc")
@@ -51,7 +53,17 @@ missing = [path for path in needed if not os.path.isfile(path)]
 if missing:
     fail(f"missing {', '.join(missing)}")
 if not all(os.path.isfile(path) for path in ir_logs + [signoff_report]):
-    fail(f"no IR result under {arguments.signoff}: run 'signoff run signoff/{TOP}.toml' on this database first")
+    fail(f"no IR result under {arguments.signoff}: run 'signoff run {arguments.config}' on this database first")
+
+# SRAM POWER
+# The IR drop takes each SRAM's power from the limits that the configuration includes.
+with open(arguments.config, "rb") as handle:
+    limits_file = tomllib.load(handle)["include"]
+with open(limits_file, "rb") as handle:
+    macro_mw = set(tomllib.load(handle)["power"]["macro_mw"].values())
+if len(macro_mw) != 1:
+    fail(f"{limits_file} gives the SRAMs {len(macro_mw)} different powers, which the README cannot state as one")
+sram_mw = f"{macro_mw.pop():g}"
 
 database_hash = sha256_of(database)
 database_name = f"{database} (link to {os.readlink(database)})" if os.path.islink(database) else database
@@ -118,12 +130,12 @@ for path in ir_logs:
     net = os.path.basename(path).split(".")[0]
     target = f"ir/{net}.rpt"
     with open(os.path.join(arguments.out, target), "w") as handle:
-        handle.write(f"Static IR drop on {net}, an estimate: every SRAM is taken at 4 mW, as the sign-off "
+        handle.write(f"Static IR drop on {net}, an estimate: every SRAM is taken at {sram_mw} mW, as the sign-off "
                      "configuration sets it.\n")
         handle.write(f"Sign-off run on {database} sha256 {signed_hash}, check ir {ir_check.get('status')}.\n")
         handle.write("".join(f"{line}\n" for line in items if line.startswith(f"drop/{net}")))
         handle.write("\n" + open(path).read())
-    placed[target] = f"static IR drop of {net}, an estimate at 4 mW per SRAM"
+    placed[target] = f"static IR drop of {net}, an estimate at {sram_mw} mW per SRAM"
 
 # RULES
 place(arguments.rules, "rule_report.txt", "reserved tracks, clock trunk, padding and idle power")
