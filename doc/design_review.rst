@@ -77,3 +77,38 @@ A second review of the plan, after RTL freeze, gave R9 to R12. Two of its cases 
 
 - After an APB-only reset, a new transfer could take the acknowledge of an access that the core was still finishing. The APB side's copy of the core's idle state resets to busy, so a new request waits until the core has finished the old access and dropped its acknowledge (bench run ``core_reset``, a statistics read that waits about 60 cycles for a merge, cut by an APB reset and followed at once by a write). The case's own setting, a map read stalled behind the east drain, showed a fault of its own: with two-pair windows that all flag, the detector's writes and the east fetches took every cycle of the map, and an APB read waited until the sector ended. The fetch and the APB read now take turns, and an assertion in the map control holds the APB read's wait to four cycles (bench run ``core_reset``, which fails the assertion with the old priority).
 - A pattern with no hits in a sector could have its stored values moved toward zero by the merge. The merge leaves such a pattern's three values unchanged (bench run ``stats_follow``, four merges of alternating data in which two patterns never occur).
+
+Speed grade at 1 GHz
+--------------------
+
+The plan's section on the 1 GHz speed grade (release 2.0) and its limits were reviewed in one round against the budgets at the new period. Four cases came out of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Port paths with logic before their first register fail at 1 GHz. Placed at 900 MHz, ``rec_ready`` into ``u_map_ctrl.waiting[11]`` had +29.25 ps and ``smp_gate`` into ``u_input.processed_count[15]`` +39.63 ps. With the port budgets fixed at 560 and 500 ps the block has 410 and 470 ps at 1.000 ns against about 492 and 541 ps used, so -82 and -71 ps, and the 50 ps bar on the port registers caps what a late clock can give.
+     - high
+     - Only a shallow function of the live port stands before the register. The counters step to successors registered beside them, and the gap and wait conditions are formed from registered state a cycle ahead.
+     - placed and routed timing at SS at 1.000 ns with these endpoints in the run record, and the locked bench
+   * - S2
+     - The statistics and profile access request crosses the die and was not on the first list. In release 1.1 at SS ``access_word[0]`` had +25.07 ps and ``access_select[0]`` +30.19 ps, so -86 and -81 ps at 1.000 ns, and SLVT gains little on a path that is mostly wire. The first list took release 1.0's worst 20 endpoints and then placed unit figures, so nothing between them was read.
+     - high
+     - The list comes from release 1.1's full routed endpoint report at SS and from a placed run at 1.000 ns (the specification's timing section). The request is decoded as it is captured, and the access window is copied into the registers beside the SRAMs in every cycle.
+     - the endpoint list by cause in the specification and the run record, and routed timing at SS
+   * - S3
+     - An added pipeline stage on the detection path fails the locked bench, which checks a latency of exactly 31 cycles and every capture word with a full mask.
+     - high
+     - No stage is added from the input register through decisions, residual, detector and capture. Every RTL change of release 2.0 keeps the cycle behaviour at the ports.
+     - the locked bench on the RTL (eleven runs at 0.999 ns, since ``stats_follow`` overruns its locked schedule there, and all twelve at 1.111 ns) and on both netlists (gate simulation at 1.111 ns)
+   * - S4
+     - At 1.000 ns every APB edge of the bench lands at one phase of the core clock. The bench starts ``apb_pclk`` 1.3337 ns late with a 5 ns period, so every APB edge falls 0.834 ns after a core edge, and the short core reset of ``core_reset`` meets only five delays to the next APB edge.
+     - low
+     - The bench runs the core clock at 0.999 ns (``+period_ns``, within 1% of the stated period), so the phase moves 5 ps every APB cycle.
+     - the bench's ``clock/core_clk`` item at 0.999 ns, and ``core_reset`` passing
