@@ -379,7 +379,7 @@ Paths at 1 GHz
 The period fell by 111 ps, and the clock tree and routing cost another 30 to 60 ps, so every endpoint with less than about +150 ps at SS in release 1.1 was listed. The list comes from two reports, both made with ``scripts/endpoints.tcl``, which gives every endpoint under a bound with its path's cell and wire delay and its largest fan-out:
 
 - release 1.1's routed database with its extracted parasitics at SS and 1,111 ps, 875 endpoints under +150 ps, of which 620 would fail at 1,000 ps with the same arrivals,
-- a placed run of the same RTL (with release 1.1's statistics change and the write resend removed) synthesized and placed at 1,000 ps, with scan flops, clock gates, OCV and uncertainty, ideal clocks, 1,659 endpoints under +150 ps and 237 below zero.
+- a placed run of release 1.1's RTL, with its two patches merged, synthesized and placed at 1,000 ps, with scan flops, clock gates, OCV and uncertainty, ideal clocks, 1,659 endpoints under +150 ps and 237 below zero.
 
 The groups, by unit and cause, with the worst slack that each report gives at 1,000 ps (release 1.1's slack less 111 ps, and the placed slack):
 
@@ -459,4 +459,4 @@ The groups, by unit and cause, with the worst slack that each report gives at 1,
      - logic depth, and wire from the whitening outputs
      - 40 ps
 
-The register block, the access request and the two port groups are fixed in RTL, without a change in any cycle at the ports, and each change is listed in the README with its report. The loop and the arithmetic keep their structure, and timing repair gives them SLVT cells and larger drives where the routed report asks for it. The first run of the placed database through the clock tree and global routing, before any RTL change, already met setup at the clock tree stage after repair (38 cells swapped to SLVT, 11 upsized) and came to -0.02 ps at global routing (44 more swapped), with the port and register-block groups as the only violators before repair.
+The register block, the access request and the two port groups are fixed in RTL, without a change in any cycle at the ports, and each change is listed in the README with its report. The loop and the arithmetic keep their structure, and timing repair gives them SLVT cells and larger drives where the routed report asks for it. A run of the same RTL with only the write resend removed, through the clock tree and global routing, already met setup at the clock tree stage after repair (38 cells swapped to SLVT, 11 upsized) and came to -0.02 ps at global routing (44 more swapped), with the port and register-block groups as the only violators before repair.
