@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Edenton-MDS is delivered as one hardened block, ``edenton_mds``, with its GDS, LEF abstract, Liberty views at the slow and fast corners, netlist, parasitics and the SDC of each mode. ``make handoff`` collects them from the final database into one folder, which is described below. These notes give what the chip level must provide and what it can rely on. The interface note gives the function at the ports.
+Edenton-MDS is delivered as one hardened block, ``edenton_mds``, with its GDS, LEF abstract, Liberty views at the slow and fast corners, netlist, parasitics and the SDC of each mode. ``make handoff`` collects them from the final database into one folder, which is described below. These notes give what the chip level must provide and what it can rely on. The interface note gives the function at the ports. The figures below are release 1.x's where they name a 1.x release run, and the section on release 2.0 at the end gives what the 1 GHz speed grade changes.
 
 Pins
 ----
@@ -25,7 +25,7 @@ The die is 152.604 x 243.000 um, portrait, with the core 1.080 um inside every e
      - M4
      - ``core_rst_n``
      - y 79.356
-     - 500 / 50 ps input, bounded to 1,111 ps
+     - 500 / 50 ps input, bounded to one core period (1,000 ps in release 2.0, 1,111 ps in release 1.x)
    * - west
      - M4
      - ``smp_gate``, ``smp_zone[7:0]``, ``smp_data1[5:0]``, ``smp_data0[5:0]``

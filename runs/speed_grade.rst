@@ -1,0 +1,45 @@
+Release 2.0, the 1 GHz speed grade
+===================================
+
+Release 2.0 runs ``core_clk`` at 1.000 ns in release 1.1's slot. We merged release 1.1's bench and RTL patches into the sources, regenerated the cases (they equal the locked ones), removed the CSR's statistics write resend that release 1.1 had made unreachable, and set the clock, the synthesis target and the bench period for the grade. The outline, the pins and the supply straps are release 1.1's.
+
+Timing plan
+-----------
+
+The list of paths to fix is in the specification's timing section, by unit and cause, with the budget each group needs. It was made with ``scripts/endpoints.tcl`` from two reports:
+
+- release 1.1's routed database from the seventh release run (f42951f built from a clean clone of 2d6dae3), extracted parasitics at SS, 1.111 ns: 875 endpoints under +150 ps, 620 of them under +111 ps, so failing at 1.000 ns with the same arrivals (``excerpts/speed_release11_endpoints_ss.txt``),
+- a first placed run at 1.000 ns of release 1.1's RTL (the two patches merged), with scan flops, clock gates, OCV and uncertainty, ideal clocks: setup WNS -64.5 ps, TNS -5,910 ps, 237 endpoints below zero and 1,659 under +150 ps (``excerpts/speed_first_placed_endpoints_ss.txt``).
+
+Most of release 1.1's list starts at ``u_csr.addr[0]``. The register block decoded the held APB address in about 15 cells (``addr[0]`` at 364 ps, the decode out at 884 ps on the staged-profile path), and every memory request, the staged profile's merge and the clock-gate enables of the loader and the register block hung behind it:
+
+::
+
+    Startpoint: u_csr.addr[0] (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: access_word[0] (rising edge-triggered flip-flop clocked by core_clk)
+         3   86.5  364.1 v u_csr.addr[0]/QN (SDFHx3_ASAP7_75t_L)
+         5   41.2  884.2 ^ _095238_/Y (AND2x2_ASAP7_75t_L)
+        29   67.7 1002.7 v _095267_/Y (NOR2x2_ASAP7_75t_L)
+                         1296.5   data arrival time
+                           25.1   slack (MET)      (at 1.111 ns)
+
+The port groups were the other part: ``smp_gate`` went through 13 cells into ``u_input.processed_count`` and ``rec_ready`` through 15 to 17 cells into ``u_map_ctrl.sent_count`` and ``waiting``, where the counters had folded the live port into their adders.
+
+The same RTL with only the write resend removed, run on through the clock tree and global routing at 1.000 ns, showed what timing repair gives on the rest. Before repair at the clock tree stage, with propagated clocks, WNS was -110.2 ps on 37 endpoints, all of them port and register-block paths. Repair closed it with 38 cells swapped to SLVT and 11 upsized (+1.05 ps), and global routing ended at -0.02 ps after 44 more swaps. Routed and extracted, that database had +10.3 ps of setup at SS before its ECO round. The add-compare-select loop, the residual arithmetic, the whitening and the branch metrics needed no RTL change at 1.000 ns.
+
+RTL changes
+-----------
+
+Each change keeps the behaviour at the ports in every cycle. The locked bench passes eleven runs at 0.999 ns and all twelve at 1.111 ns on the new RTL (``stats_follow`` and 0.999 ns are discussed below).
+
+- Register block: the request is decoded as it is captured from the APB side, so every flag behind the decode comes from a flop, and the staged profile's merge select, byte mask and enables start at flops.
+- Access window: ``access_select``, ``access_word``, ``access_wdata``, ``access_strb`` and ``access_prof`` are copied beside the SRAMs in every cycle, from registers that hold for the whole access, instead of under the memory chip enables.
+- Statistics write row: the statistics SRAMs take the merge's row under the registered write enable instead of the live ``stats_ce``, which selected 384 row bits. The two differ only in cycles that do not write.
+- Input register: the processed count and the sector position step to successors registered beside them, and ``gap_met`` and ``drained`` compare the gap count before its update, so ``smp_gate`` only selects and masks.
+- Map control: the sent count steps to a registered successor, and ``waiting`` is formed from the write address and that successor, so ``rec_ready`` selects between two values.
+
+Besides the bench, the register-block changes were checked with a monitor on every SRAM wrapper (chip enable, write enable, address, and write data when writing), whose traces were equal to the base RTL's in all twelve runs at 0.999 and 1.111 ns, and the port changes with a random comparison of the old and new modules side by side over several hundred million cycles per seed. Neither check is committed.
+
+Placed at 1.000 ns with all changes, setup at SS was +24.1 ps at worst (``u_defect_detector.weight1``), with the loop at +30.8 ps (``u_survivor.survivor``) and +39.4 ps (``u_acs.metric``) and no register-block endpoint under +150 ps (``excerpts/speed_placed_endpoints_ss.txt``). At the clock tree stage setup was +1.87 ps before any repair, and global routing ended at +0.09 ps after 29 cells were resized (24 to SLVT), with no overflow.
+
+@@RELEASE@@

@@ -69,6 +69,10 @@ The RTL was frozen at commit 5c17af2 (`PATTERN_BITS` = 2). The outline follows f
 | The map's east fetch and APB reads take turns | a bench run of the review: an APB map read waited for a whole sector |
 | APB access into the statistics and profile SRAMs registered beside them | timing report: `u_csr.addr[13]` into `u_stats` `wd_in` missed setup by 31.9 ps at SS before ECO |
 | The core's reset is shown to the APB side 8 cycles longer | bench run `core_reset`: a 4-cycle core reset, shorter than an `apb_pclk` period, fell between two `apb_pclk` edges, and a read that it cancelled never ended |
+| Release 2.0: the register block decodes each request as it captures it, and the access window is copied beside the SRAMs in every cycle | timing report: release 1.1 routed at SS had `u_csr.stage_data[175]` at +15.3 ps and `access_word[0]` at +25.1 ps behind a 15-cell decode of `u_csr.addr`, -95.7 and -85.9 ps at 1.000 ns; placed at 1.000 ns -31.4 and -26.8 ps |
+| Release 2.0: the statistics SRAMs take the merge's write row under the registered write enable | timing report: release 1.1 routed at SS had the `u_stats1` and `u_stats2` pins at +53.9 and +51.7 ps from `u_statistics.merging` through `stats_ce` (60 loads, 120 um), -57.1 and -59.3 ps at 1.000 ns |
+| Release 2.0: `smp_gate` and `rec_ready` only select between registered values before the first register | timing report: `smp_gate` into `u_input.processed_count` and `rec_ready` into `u_map_ctrl.sent_count` and `waiting` placed at 1.000 ns at -64.5, -23.8 and -29.5 ps through 13 to 17 cells; review S1 |
+| Release 2.0: the CSR branch that started a statistics write over after a merge took its write cycle is removed | coverage of release 1.1: no input reaches it since `STATS_BUSY` rises at every recorded fall; the assertion `stats_write_alone` guards the reason |
 
 After these changes synthesis gives 65,409 cells (7,377 um2) in the release run, so the frozen core starts at 51.7%.
 
@@ -81,16 +85,15 @@ After these changes synthesis gives 65,409 cells (7,377 um2) in the release run,
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated bench cases (one folder per run) and the bad inputs of our own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Yosys synthesis and the OpenROAD stages, with OpenDB scripts for floorplan, macros, pins, product rules, scan and ECO |
-| `scripts/` | our own target checks (floorplan, product rules, Vt mix, clock report, idle power, scan shift, four-state check, abstract LEF), the hand-off folder, and reports of the worst paths and of the trunk's detours |
-| `eco/` | release 1.1's ECO: the bench and RTL patches, the cone copy, the ECO stages and their make rules |
-| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the locked limits and the pending list |
+| `flow/` | Yosys synthesis and the OpenROAD stages, with OpenDB scripts for floorplan, macros, pins, product rules, scan and the ECO round |
+| `scripts/` | our own target checks (floorplan with release 1.1's pin table, product rules, Vt mix, clock report, idle power, scan shift, four-state check, abstract LEF), the hand-off folder, and reports of the worst paths, of every endpoint under a slack bound and of the trunk's detours |
+| `signoff/` | the sign-off configuration of release 2.0, its function checks with the bench at 1.111 ns, the locked limits of both grades and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table, run records, pictures and report excerpts |
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with `read_slang`, and its `yosys-abc` for the ECO's cone copy), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. Nothing of the kit is copied into the repository.
+The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. Nothing of the kit is copied into the repository.
 
 ## Commands
 
@@ -98,8 +101,8 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
     make ci
 
-It runs the model's tests, `signoff run signoff/edenton_mds.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, and the ECO configuration's design and bench checks on the patched copy of the sources.
+It runs the model's tests, `signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, and `make bench-slow`, which runs design, bench, coverage and mutants of `signoff/edenton_mds_1ghz_bench1111.toml`.
 
-`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses that sign-off does not judge stand in `signoff/pending` with their figures; it holds none since the fifth release run. `make signoff` then builds the ECO database of release 1.1 while release 1.0 is judged, and runs `signoff/edenton_mds_eco.toml` and our own checks on it. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes), and `make handoff-eco` builds release 1.1's folder in `build/handoff_eco/`. Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
+`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off of `signoff/edenton_mds_1ghz.toml`, the function checks with the bench at 1.111 ns, and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses stand in `signoff/pending` with their figures and causes. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
 
-The ECO has targets of its own. `make eco-src` writes the patched copy of the sources to `build/eco/src`, `make eco-bench-before` shows the ECO's bench case failing on release 1.0's RTL (it passes only when that run fails), `make eco-final` builds release 1.0 and then the ECO database, its GDS and views in `build/eco/`, and `make eco-checks` runs our own checks on it into `build/checks_eco/`. The stages are described in `runs/eco_release.rst`.
+Releases 1.0 and 1.1 are built from their own commits with the commands in the release table. Release 1.1's ECO stages (cone copy, incremental placement and routing, repair) stay at f42951f and are not on main, since they address release 1.0's cells by name and no run has applied them to release 2.0.
