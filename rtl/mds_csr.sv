@@ -149,6 +149,7 @@ module mds_csr (
   logic [5:0]   irq_enable;
   decode_t      request;
   decode_t      decode;
+  logic [5:0]   stage_word;
 
   logic         is_reg;
   logic         is_prof;
@@ -195,6 +196,7 @@ module mds_csr (
     logic [3:0] index;
     logic       mapped;
     logic       read_only;
+    logic [5:0] word_of_stage;
 
     index = req_addr[3:0];
     request.is_reg = req_addr[13:4] == '0;
@@ -234,8 +236,9 @@ module mds_csr (
     request.sets_irq_enable = request.reg_writable && (index == REG_IRQ_ENABLE) && req_strb[0];
 
     for (int w = 0; w < 6; w++) begin
-      request.stage_word[w] = {req_addr[10:9], req_addr[0]} == 3'(w);
+      word_of_stage[w] = {req_addr[10:9], req_addr[0]} == 3'(w);
     end
+    request.stage_word = word_of_stage;
   end
 
   assign is_reg = decode.is_reg;
@@ -430,9 +433,11 @@ module mds_csr (
 
   assign stage_base = stage_fill ? prof_rdata : stage_data;
 
+  assign stage_word = decode.stage_word;
+
   always_comb begin
     for (int w = 0; w < 6; w++) begin
-      if (decode.stage_word[w]) begin
+      if (stage_word[w]) begin
         stage_merged[32 * w +: 32] = (stage_base[32 * w +: 32] & ~byte_mask) | (wdata & byte_mask);
       end else begin
         stage_merged[32 * w +: 32] = stage_base[32 * w +: 32];
