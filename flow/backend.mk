@@ -1,4 +1,4 @@
-FINAL_STAGE ?= 14_eco
+FINAL_STAGE ?= 15_eco
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast
 export QT_QPA_PLATFORM := offscreen
@@ -64,9 +64,10 @@ $(BUILD)/15_eco.odb: $(BUILD)/14_eco.odb $(BUILD)/14_eco.spef flow/eco.tcl
 	@grep "^eco:" $(LOGS)/15_eco.log
 
 # FINAL DATABASE
-# Sign-off reads final.odb and final.gds. They follow FINAL_STAGE, the first ECO round's database
-# unless told otherwise. The APB access path that once needed a second round is now registered
-# beside its SRAMs, and 'make gds views FINAL_STAGE=15_eco' hands off a second round's database.
+# Sign-off reads final.odb and final.gds. They follow FINAL_STAGE, the second ECO round's database
+# unless told otherwise. At 1.000 ns the first round's own buffers ended over the slew limit on
+# extracted wires (0.4155 ns at SS behind the scan output of a chain in the first 1 GHz release
+# run), and only a second round reads their parasitics.
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb
 	ln -sf $(FINAL_STAGE).odb $@
 $(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb

@@ -78,8 +78,10 @@ foreach port [get_ports scan_in*] {
 }
 puts "eco: $index scan inputs buffered"
 
-# A chain's last flop can drive its scan output and functional logic on one net. A buffer after
-# the flop then takes both, so the port meets a buffer.
+# A chain's last flop can drive its scan output and functional logic on one net. A buffer beside
+# the flop then takes the port alone, so the port meets a buffer and the flop's own loads keep
+# their wires. The last flop can lie far from the south edge (200 um in the first 1 GHz run), and
+# a buffer at the port that took both left 430 ps of slew on the loads back at the flop.
 set index 0
 foreach port [get_ports scan_out*] {
   set bterm [$block findBTerm [get_name $port]]
@@ -93,10 +95,9 @@ foreach port [get_ports scan_out*] {
   if {$buffered} {
     continue
   }
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $port \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name scan_out_buf_$index -net_name scan_out_net_$index
   incr index
 }
@@ -110,6 +111,39 @@ puts "eco: [split_clock_leaves 60.0 clkleaf] clock nets over 60 ps split"
 
 # Extracted wires put a few long nets over the Liberty slew limit that the estimates had met.
 repair_design
+
+# LOAD SLEW AT FF
+# Repair judges slew where it can change a driver, and a net whose driver is already large can
+# still end over the limit at its far loads. At FF the loads' pin capacitance is higher, and in the
+# first 1 GHz run a BUFx16f with 48 AO21 loads read 337 ps at 13 of them on extracted wires. The
+# loads over the limit at any corner get a buffer of their own at their centre.
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set far_loads [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      continue
+    }
+    dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+dict for {net pins} $far_loads {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name load_split_$index -net_name load_split_net_$index
+  incr index
+}
+puts "eco: [dict size $far_loads] nets with loads over the slew limit split"
 repair_timing -setup -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 80
 

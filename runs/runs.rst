@@ -216,3 +216,33 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,896 (1.0), 67,931 (1.1) placed
      - ``eco_release.rst``
+   * - first placed run at 1.000 ns, release 1.1's RTL with its patches merged
+     - c534d57 (the RTL before the write resend's removal)
+     - detailed placement
+     - -64.5 (ideal clocks)
+     - -5,910
+     -
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - the same run on, the write resend removed, 6 threads from the tree stage
+     - c534d57
+     - detailed route, first ECO round's report
+     - +1.05 (tree, after repair), -0.02 (global route), +10.3 (extracted, before the ECO round)
+     - 0 at global route
+     - +2.4 (SS, before the ECO round)
+     - 0
+     - 0 after detailed route
+     - 73,682 cells, 106,938 fill and decap cells
+     - ``speed_grade.rst``
+   * - integrated RTL at 1.000 ns (register block, access window, write row, port paths)
+     - 708f59c, with the grid note of 452d514
+     - detailed route, extracted before the ECO round
+     - +24.1 (placed), +1.87 (tree, before repair), +0.09 (global route), +28.1 (extracted)
+     - 0
+     - +10.2 (global route)
+     - 0
+     - 0 after detailed route
+     - 73,622 cells, 107,067 fill and decap cells
+     - ``speed_grade.rst``
