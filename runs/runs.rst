@@ -231,7 +231,7 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - detailed route, first ECO round's report
      - +1.05 (tree, after repair), -0.02 (global route), +10.3 (extracted, before the ECO round)
      - 0 at global route
-     - +2.4 (SS, before the ECO round)
+     - +2.4 (before the ECO round)
      - 0
      - 0 after detailed route
      - 73,682 cells, 106,938 fill and decap cells
@@ -245,4 +245,24 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0
      - 0 after detailed route
      - 73,622 cells, 107,067 fill and decap cells
+     - ``speed_grade.rst``
+   * - first release run of release 2.0, clean checkout
+     - 7b27104
+     - sign-off; our four-state check could not build in Icarus
+     - +28.1 (extracted)
+     - 0
+     - +5.9 (SS)
+     - 0
+     - 0 router markers, 0 DRC markers; 2 pins over the slew limit at SS, 12 at FF
+     - 68,088 placed
+     - ``speed_grade.rst``
+   * - second release run of release 2.0, clean checkout, ``SIGNOFF_ARGS=--record``
+     - ee4d8fe
+     - SIGNOFF FAIL on electrical (2 pins over the slew limit at SS behind a scan output buffer); bench, coverage, mutants and gate simulation open
+     - +34.9 (SS), +147.2 (TT), +201.6 (FF)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,324 synthesized, 69,951 placed
      - ``speed_grade.rst``

@@ -42,4 +42,40 @@ Besides the bench, the register-block changes were checked with a monitor on eve
 
 Placed at 1.000 ns with all changes, setup at SS was +24.1 ps at worst (``u_defect_detector.weight1``), with the loop at +30.8 ps (``u_survivor.survivor``) and +39.4 ps (``u_acs.metric``) and no register-block endpoint under +150 ps (``excerpts/speed_placed_endpoints_ss.txt``). At the clock tree stage setup was +1.87 ps before any repair, and global routing ended at +0.09 ps after 29 cells were resized (24 to SLVT), with no overflow.
 
-@@RELEASE@@
+Release runs
+------------
+
+Each release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone with an empty build folder.
+
+- The first, from 7b27104, ran the integrated RTL to sign-off. Its database was byte for byte the integrated trial's up to the trunk stage. Our four-state check could not build the RTL in Icarus, which cannot index a packed struct member with a loop variable, and CI failed there too. The CSR's one-hot word select now passes through plain vectors (ee4d8fe). That rewrite changed the synthesized netlist (67,334 cells against 66,142), so the run's database no longer stood for the sources, and we did not record its figures beyond this paragraph.
+- The second, from ee4d8fe, gave ``SIGNOFF FAIL edenton_mds_1ghz (not signed off): 22 passed; failed: electrical; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Setup slack at SS was +34.9 ps and every timing, clock, IR, DRC, LVS and crossing check passed. The electrical check found two pins over the 320 ps slew limit at SS:
+
+::
+
+    fail slew/func/SS: 2 pins over; worst hold9696/A 0.4155 ns (at most 0.32),
+      scan_out_buf_410959/A 0.3676 ns (at most 0.32)
+
+The first ECO round had buffered each scan output that a chain's last flop drove together with functional logic, with one buffer at the port that took the whole net. At 1.000 ns a chain ended at a flop of the staged profile about 200 um from its south-edge port, so the flop drove a long wire to the buffer and the buffer drove the flop's own loads back over the same distance. The first run showed the same pattern, and also 13 loads of one BUFx16f over the limit at FF (337 ps), behind a buffer that the first ECO round had inserted and whose wires it could not yet see. The ECO round now puts the port's buffer beside the flop, for the port alone, splits loads that read over the limit at any corner behind a buffer at their centre, and the second ECO round, which reads the first round's parasitics, gives the final database (62650cc). On the first run's routed database the new first round left no pin over the limit at SS, and the 13 loads at FF were split by the second round.
+
+@@REL10@@
+
+Before and after
+----------------
+
+@@TABLE@@
+
+Worst path of each group at SS
+------------------------------
+
+@@GROUPS@@
+
+Open and not checked
+--------------------
+
+- Release 2.0 is not signed off. The locked bench's ``stats_follow`` case was generated for a 1.111 ns clock, and at 0.999 ns its APB command 130 (a CTRL write after an 8-cycle APB reset, given 20 core cycles) overruns the schedule, so sign-off's bench, coverage, mutants and gate simulation stay open in ``signoff/pending``. The same RTL passes every case at 1.111 ns, where ``signoff/edenton_mds_1ghz_bench1111.toml`` measures coverage, mutants and gate simulation instead. The best verdict that the grade can reach with this bench is SIGNOFF OPEN.
+- The ECO rounds' new buffers are judged on estimated wires until the next extraction, so the second round can still leave a slew miss of its own, which only sign-off would find.
+- The add-compare-select loop got no placement group and no restructured compare, because at every stage after placement its paths met the clock with timing repair alone (+28.1 ps extracted before the ECO rounds in the integrated trial). Its wire share is small (18 to 38 ps of about 790 ps), so a group would buy little.
+- The worst endpoint in the integrated trial before the ECO rounds was ``u_datapath.u_survivor.survivor`` (+28.1 ps), then ``u_acs.metric`` (+37.2 ps) and ``u_csr.stage_data`` (+38.5 ps, from the core reset synchronizer through a 77-load net).
+- The idle-power check ran the workload at the bench's default 1.111 ns in the release runs, since ``scripts/idle_power`` took the design's period only from add49b2 on.
+- The three survivors of the mutant draw at 1.111 ns (28 of 30 and 19 of 20 caught) are a clock gate's test enable, a constant in the map's APB turn and the CSR's settle counter, kinds that release 1.0 already listed. The bench is locked, so they get no better test.
+
