@@ -371,3 +371,71 @@ Release 1.1 is an ECO on release 1.0's final database, and the block's ports, pi
      - unchanged
 
 The ECO replaces the input logic of 57 registers (``busy_hold`` of the statistics, two bits of the CSR state, bit 3 of the read data and the registered statistics access). In the sixth release run (f42951f) it added 168 cells (164 copied from the patched netlist, one setup repeater and 3 slew and hold buffers), removed 133 that drove only the old logic, and rerouted 588 nets. Sign-off's frozen comparison against release 1.0's final database found no release 1.0 cell moved or resized, and the same ports, pin shapes, pin order, outline and clock tree. Its equivalence check proved the ECO database against the patched RTL's netlist. Setup slack at SS went from +4.9 ps to +15.3 ps and hold slack at FF stayed at +10.1 ps. The scan chains are those of release 1.0, since the ECO added no register, so ``scan_chains.txt`` of release 1.0's build serves both releases.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz speed grade and goes into the chip in release 1.1's place. The chip changes its clock and its timing views. Everything at the block's boundary that is physical stays as it was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``core_clk`` period
+     - 1,111 ps (900 MHz)
+     - 1,000 ps (1 GHz), the 2.0 GS/s sample clock divided by two
+   * - Port budgets outside the block
+     - west 500 ps, east 560 ps, APB 2,200 ps
+     - unchanged, so 470 and 410 ps are left inside at the west and east edges
+   * - Core reset and APB-to-core crossing bounds
+     - 1,111 ps
+     - 1,000 ps
+   * - Timing views, SDC, SPEF
+     - at 1,111 ps
+     - new, at 1,000 ps, from the release 2.0 database
+   * - SRAM power for the IR estimate
+     - 4 mW each
+     - 4.5 mW each (4 mW scaled to 1 GHz and rounded up), still an estimate
+   * - Outline, pin positions, layers and order, M8 and M9 supply straps
+     - as in "Pins" and "Supplies"
+     - unchanged
+   * - Cycle behaviour at the ports, register map, reset values
+     - as in the interface note
+     - unchanged, checked by release 1.1's bench
+   * - Scan chains
+     - 9 chains, 603 or 604 flops on ``core_clk`` and 99 on ``apb_pclk``
+     - 9 chains, 612 or 613 flops on ``core_clk`` and 99 on ``apb_pclk``, so pattern generation must read the release 2.0 build's ``scan_chains.txt``
+
+The figures are from release 2.0's third release run (62650cc), from sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (seventh release run)
+     - Release 2.0 (third release run)
+   * - Setup slack, ``func``, SS / TT / FF
+     - +15.3 / +175.5 / +248.9 ps
+     - +34.8 / +147.2 / +202.0 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +10.1 / +16.8 / +10.1 ps
+     - +16.4 / +17.1 / +10.1 ps
+   * - Clock insertion and skew at SS
+     - 268 ps, 101 ps
+     - 266 ps, 88 ps
+   * - Registers on port paths, furthest from the mean clock arrival (limit 5% of the period)
+     - 47.1 ps
+     - 36.2 ps
+   * - Static IR drop per rail
+     - 2.26% (15.8 mV) at 4 mW per SRAM
+     - 2.52% (17.7 mV) at 4.5 mW per SRAM
+   * - Power, workload at TT
+     - 76.4 mW (65.5 mW SRAM estimate)
+     - 85.6 mW (73.2 mW SRAM estimate)
+
+The pin comparison of our floorplan check (``pins/release``, in CI on the placed database of 62650cc) found every one of the 203 signal pins as in release 1.1's abstract, by name, direction, layer and rectangle within 1 nm, in the same order along each edge, on the same die of 152.604 x 243.000 um. The supply pins of the third run's abstract (14 VDD and 15 VSS straps on M9) equal release 1.1's rectangle for rectangle, compared once on the two abstracts and not by a committed check. If the chip keeps 3% of IR drop for both levels, its own grid may now drop at most 0.48% (3.3 mV) up to the M9 straps.
+
+The release 2.0 hand-off folder has not been built yet, so its views are the third run's ``build/flow/views`` until ``make handoff`` runs.
+

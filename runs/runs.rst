@@ -266,3 +266,13 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,324 synthesized, 69,951 placed
      - ``speed_grade.rst``
+   * - third release run of release 2.0, clean clone with the second run's build folder up to the routed database, ``SIGNOFF_ARGS=--record``
+     - 62650cc
+     - both ECO rounds, GDS, views: SIGNOFF OPEN, bench, coverage, mutants and gate simulation open on the locked ``stats_follow`` case, every other check passed
+     - +34.8 (SS), +147.2 (TT), +202.0 (FF)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 67,324 synthesized, 69,954 placed
+     - ``speed_grade.rst``

@@ -57,17 +57,135 @@ Each release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean 
 
 The first ECO round had buffered each scan output that a chain's last flop drove together with functional logic, with one buffer at the port that took the whole net. At 1.000 ns a chain ended at a flop of the staged profile about 200 um from its south-edge port, so the flop drove a long wire to the buffer and the buffer drove the flop's own loads back over the same distance. The first run showed the same pattern, and also 13 loads of one BUFx16f over the limit at FF (337 ps), behind a buffer that the first ECO round had inserted and whose wires it could not yet see. The ECO round now puts the port's buffer beside the flop, for the port alone, splits loads that read over the limit at any corner behind a buffer at their centre, and the second ECO round, which reads the first round's parasitics, gives the final database (62650cc). On the first run's routed database the new first round left no pin over the limit at SS, and the 13 loads at FF were split by the second round.
 
-@@REL10@@
+- The third, at 62650cc, started from a clean clone of that commit with a copy of the second run's build folder up to its routed database (``13_final``), since 62650cc changes only the ECO rounds, the final stage, the idle-power check's clock and records after ee4d8fe. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then rebuilt the stages whose inputs had changed (extraction, both ECO rounds, GDS and views) and gave:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage,
+      mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The first ECO round buffered 5 scan outputs beside their flops and split no load, and the second changed 6 nets and split no load. Its ``final.odb`` has sha256 7c9f71eb..., and ``runs/signoff.csv`` holds its record. The Vt mix (13 SLVT cells) and the four-state check on the RTL and the netlist passed. The idle-power check, the rule report and the scan shift check were still running when these records were written, so they are not claimed here. This run is not a release run of one commit from an empty build folder, and such a run of 62650cc or later is still to be made.
 
 Before and after
 ----------------
 
-@@TABLE@@
+Release 1.1's figures are from its seventh release run, release 2.0's from the third release run above (sign-off's report and our own checks on the final database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, 900 MHz
+     - Release 2.0, 1 GHz
+   * - Setup slack, ``func``, SS / TT / FF
+     - +15.3 / +175.5 / +248.9 ps
+     - +34.8 / +147.2 / +202.0 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +10.1 / +16.8 / +10.1 ps
+     - +16.4 / +17.1 / +10.1 ps
+   * - Registers on port paths, furthest from the mean clock arrival
+     - 47.1 ps (limit 55.6 ps)
+     - 36.2 ps (limit 50.0 ps)
+   * - Clock insertion and skew at SS, clock-pin slew at TT
+     - 268 ps, 101 ps, 54.6 ps
+     - 266 ps, 88 ps, 50.1 ps
+   * - SLVT cells
+     - 19
+     - 13 (0.0%)
+   * - Idle-to-full-load power at SS
+     - 8.6%
+     - not measured when these records were written
+   * - Static IR drop per rail
+     - 2.26% (15.8 mV), 4 mW per SRAM
+     - 2.52% (17.7 mV), 4.5 mW per SRAM
+   * - Power, workload at TT
+     - 76.4 mW (65.5 mW SRAM estimate)
+     - 85.6 mW (73.2 mW SRAM estimate)
+   * - Cells, synthesized and placed
+     - 65,559 and 67,931
+     - 67,324 and 69,954
+   * - Utilization, placed
+     - 54.5%
+     - 55.1%
+   * - Router and DRC markers
+     - 0 and 0
+     - 0 and 0
+
+The picture of the final database is ``speed_route.jpg``.
 
 Worst path of each group at SS
 ------------------------------
 
-@@GROUPS@@
+``scripts/endpoints.tcl`` on the third release run's final database with the extracted parasitics of its views, SS, every endpoint under +300 ps. The review's port endpoints read ``u_input.processed_count[0]`` +71.8 ps, ``u_map_ctrl.waiting[0]`` +75.3 ps and ``u_map_ctrl.sent_count[11]`` +103.6 ps from the ports, and ``access_word`` and ``access_select`` are above +300 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst endpoint
+     - Startpoint
+     - Slack at SS (ps)
+     - Cells, cell and wire delay (ps)
+   * - register block staged profile
+     - ``u_csr.stage_data[51]/D``
+     - ``u_input.in_zone[6]/QN``
+     - +55.9
+     - 14, 581.2 and 159.1
+   * - access request
+     - every endpoint above +300 ps
+     -
+     -
+     -
+   * - clock-gate enables, loader and register block
+     - ``u_cg_csr.u_icg/ENA``
+     - ``u_input.in_valid/QN``
+     - +66.3
+     - 11, 490.9 and 43.4
+   * - profile SRAM pins and loader copy
+     - ``u_profile0.u_ram/we_in``
+     - ``u_input.in_zone[6]/QN``
+     - +116.7
+     - 12, 589.8 and 72.9
+   * - smp_gate into the input register (S1)
+     - ``u_input.since_fall[5]/D``
+     - ``smp_gate``
+     - +51.0
+     - 9, 317.6 and 47.2
+   * - rec_ready into sent_count and waiting (S1)
+     - ``u_map_ctrl.waiting[0]/D``
+     - ``rec_ready``
+     - +75.3
+     - 8, 251.8 and 26.4
+   * - rec_ready into the records
+     - ``u_map_ctrl.spare_record[18]/D``
+     - ``rec_ready``
+     - +49.2
+     - 7, 261.8 and 38.6
+   * - add-compare-select loop
+     - ``u_datapath.u_acs.metric[56]/D``
+     - ``u_datapath.u_acs.metric[52]/QN``
+     - +34.8
+     - 22, 736.7 and 60.7
+   * - statistics SRAM pins
+     - ``u_stats0.u_ram/addr_in[3]``
+     - ``u_input.sector_recorded/QN``
+     - +137.1
+     - 13, 584.3 and 82.2
+   * - residual squares and products
+     - ``u_datapath.u_statistics.product0[13]/D``
+     - ``u_datapath.u_residual.res0[1]/QN``
+     - +40.0
+     - 23, 729.9 and 28.0
+   * - whitening and branch metrics
+     - ``u_datapath.u_whitening.pred1[50]/D``
+     - ``u_input.in_y0[1]/QN``
+     - +62.5
+     - 23, 753.6 and 12.6
+
 
 Open and not checked
 --------------------
@@ -76,6 +194,6 @@ Open and not checked
 - The ECO rounds' new buffers are judged on estimated wires until the next extraction, so the second round can still leave a slew miss of its own, which only sign-off would find.
 - The add-compare-select loop got no placement group and no restructured compare, because at every stage after placement its paths met the clock with timing repair alone (+28.1 ps extracted before the ECO rounds in the integrated trial). Its wire share is small (18 to 38 ps of about 790 ps), so a group would buy little.
 - The worst endpoint in the integrated trial before the ECO rounds was ``u_datapath.u_survivor.survivor`` (+28.1 ps), then ``u_acs.metric`` (+37.2 ps) and ``u_csr.stage_data`` (+38.5 ps, from the core reset synchronizer through a 77-load net).
-- The idle-power check ran the workload at the bench's default 1.111 ns in the release runs, since ``scripts/idle_power`` took the design's period only from add49b2 on.
+- The idle-power check of the second release run ran the workload at the bench's default 1.111 ns, since ``scripts/idle_power`` takes the design's period only from add49b2 on. The third run's check uses 0.999 ns.
 - The three survivors of the mutant draw at 1.111 ns (28 of 30 and 19 of 20 caught) are a clock gate's test enable, a constant in the map's APB turn and the CSR's settle counter, kinds that release 1.0 already listed. The bench is locked, so they get no better test.
 

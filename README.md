@@ -1,15 +1,22 @@
 # Edenton-MDS
 
-Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes two equalized 6-bit samples per 900 MHz cycle, runs a data-dependent noise-predictive Viterbi detector on them (8-state radix-4, pattern-conditioned whitening, branch metrics scaled by each pattern's inverse and log variance), accumulates per-pattern residual variance and lag-1 and lag-2 covariance against its final decisions, flags windows whose error energy exceeds a programmed multiple of the adapted variance, and sends a record of each east to the media manager. APB4 registers on the south edge control it. It is one flat block, `edenton_mds`, on ASAP7 with ten SRAMs.
+Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes two equalized 6-bit samples per core clock cycle, runs a data-dependent noise-predictive Viterbi detector on them (8-state radix-4, pattern-conditioned whitening, branch metrics scaled by each pattern's inverse and log variance), accumulates per-pattern residual variance and lag-1 and lag-2 covariance against its final decisions, flags windows whose error energy exceeds a programmed multiple of the adapted variance, and sends a record of each east to the media manager. APB4 registers on the south edge control it. It is one flat block, `edenton_mds`, on ASAP7 with ten SRAMs. Release 2.0 is the 1 GHz speed grade for a 2.0 GS/s read channel, and releases 1.0 and 1.1 run at 900 MHz.
 
-![Routed design, signal and clock wires over the ten SRAMs](runs/route.jpg)
+![Routed design of release 2.0, signal and clock wires over the ten SRAMs](runs/speed_route.jpg)
 
-The picture is release 1.0's final database from the fifth release run. The same run's clock trunk alone is in `runs/trunk.jpg` and its global-route congestion map in `runs/congestion.jpg`. Release 1.1's ECO cells and their nets are in `runs/eco_cells.jpg`, and its trunk in `runs/eco_trunk.jpg`.
+The picture is release 2.0's final database from its third release run (62650cc). Release 1.0's from its fifth release run is `runs/route.jpg`, with its trunk in `runs/trunk.jpg` and its congestion map in `runs/congestion.jpg`, and release 1.1's ECO cells are in `runs/eco_cells.jpg`.
 
-| Release | Commit | Contents | Status |
-|---|---|---|---|
-| 1.0 | 5776233 | the block as frozen | **signed off**: fifth release run (5776233), and again in the sixth (f42951f) and the seventh (2d6dae3) |
-| 1.1 | f42951f | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f), and again in the seventh (2d6dae3) |
+| Release | Commit | Build and sign-off | Contents | Status |
+|---|---|---|---|---|
+| 1.0 | 5776233 | `make signoff THREADS=8`, then `make handoff` | the block as frozen, 900 MHz | **signed off**: fifth release run (5776233), and again in the sixth (f42951f) and the seventh (2d6dae3) |
+| 1.1 | f42951f | `make signoff THREADS=8` (release 1.0, then the ECO on it), then `make handoff-eco` | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f), and again in the seventh (2d6dae3) |
+| 2.0 | 62650cc (sources), later commits records | `make signoff THREADS=8`, then `make handoff` | the 1 GHz speed grade in release 1.1's slot: release 1.1's patches merged into the sources, the register block's decode and the port paths reworked for 1.000 ns, two ECO rounds, the same outline, pins and supply straps (`runs/speed_grade.rst`) | **not signed off**: SIGNOFF OPEN in the third release run (62650cc); the locked bench case `stats_follow` overruns its schedule at 0.999 ns |
+
+Release 2.0 is not signed off. Its third release run gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +34.8 ps of setup slack at SS and the port registers 36.2 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. The same RTL passes all twelve locked cases at 1.111 ns, where `signoff/edenton_mds_1ghz_bench1111.toml` gives line and branch coverage of 99.6% and 98.2% and catches 28 of 30 and 19 of 20 mutants (CI replica of 62650cc). With this bench the grade cannot reach SIGNOFF PASS. The third run was a clean clone of 62650cc given the second run's build folder up to the routed database, so it is not one run of one commit from an empty build folder, and the idle-power, rule and scan-shift checks of its database were still running when these records were written. The second release run (ee4d8fe), clean from an empty build folder, failed sign-off only on two pins over the slew limit behind a scan output buffer, which the ECO rounds of 62650cc fixed (`runs/speed_grade.rst`).
+
+The third run meets 1.000 ns at every corner, so the grade's period holds and no slower period is given. The release 2.0 hand-off folder (`make handoff`) has not been built yet.
+
+## Releases 1.0 and 1.1
 
 Release 1.1 is commit f42951f. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of it with an empty build folder, left on it to the end (the sixth release run), rebuilt release 1.0's database byte for byte as the fifth run made it and gave `SIGNOFF PASS edenton_mds: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. It then built the ECO database and gave `SIGNOFF PASS edenton_mds_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`, and every one of our own checks passed on both databases. `make handoff` and `make handoff-eco` then built both hand-off folders. In the clone the lock comparison was not applicable; `signoff run --only lock` on the working copy passed for both configurations. The commits after f42951f change records and documents, and add the picture script of the ECO's cells (`eco/image.tcl`, `make build/eco/eco_cells.jpg`). The seventh release run, the same commands from a clean clone of 2d6dae3 on a replaced machine, gave the same two verdict lines, passed every own check on both databases, built both folders, and rebuilt both final databases with the sixth run's hashes and figures (`runs/eco_release.rst`).
 
@@ -25,32 +32,32 @@ The commits from 9059c2c on name themselves release 1.0, and the block counts as
 
 The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
-The table gives the sixth release run (f42951f), from `build/signoff/edenton_mds/report.json` and `build/signoff/edenton_mds_eco/report.json` and our own checks on each final database. Release 1.0's figures there equal the fifth release run's.
+The table gives the sixth release run (f42951f) for releases 1.0 and 1.1, from their sign-off reports and our own checks on each final database, and the third release run of release 2.0 (62650cc). Release 1.0's figures there equal the fifth release run's.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Check |
-|---|---|---|---|---|
-| Throughput | at least 2 samples a cycle | 2.00 | 2.00 | `signoff` bench, `workload` |
-| Sample-to-decision latency | at most 33 cycles | 31 | 31 | `signoff` bench, `workload` |
-| Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | `signoff` mutants |
-| Line and branch coverage | 90% each | 99.6%, 98.2% | 99.4%, 98.0% | `signoff` coverage |
-| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | 65,559 synthesized, 67,931 placed | `signoff` size, placement |
-| Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 | 37,082.8 um2 | `signoff` goals |
-| Utilization, placed | start at 52% | 54.5% | 54.5% | `signoff` placement |
-| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | +15.3 ps / +175.5 ps / +248.9 ps | `signoff` slack |
-| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | +10.1 ps / +16.8 ps / +10.1 ps | `signoff` slack |
-| Setup / hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | +7425.0 ps / +10.1 ps | `signoff` slack |
-| Clock-pin slew at TT; skew, insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | 54.6 ps; 101 ps, 268 ps | `signoff` clocks |
-| Static IR drop, 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | 2.26% (15.8 mV) | `signoff` ir |
-| Router and DRC markers | 0 | 0, 0 (40,850 in stock classes) | 0, 0 (40,928 in stock classes) | `signoff` routing, drc |
-| Power, workload at TT | reported | 76.4 mW (65.5 mW SRAM estimate) | 76.4 mW (65.5 mW SRAM estimate) | `signoff` power |
-| Reserved M6 and M7 tracks | 0 shapes on 1,545 tracks | 0 signal shapes | 0 signal shapes | `scripts/rule_report.py` |
-| Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | `scripts/rule_report.py` |
-| Padding, cells with five or more signal pins | 0 misses | 0 sides short | 0 sides short | `scripts/rule_report.py` |
-| SLVT cells | at most 32% | 16 cells | 19 cells | `scripts/vt_mix.py` |
-| Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | `scripts/idle_power` |
-| Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | `scripts/scan_shift` |
-| No control output unknown after reset | 0 | PASS | PASS | `scripts/xcheck` |
-| ECO size against release 1.0 | goals of the ECO configuration | | 168 cells added, 133 removed, 0 resized, 0 moved, 588 nets rerouted | `signoff` frozen |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Check |
+|---|---|---|---|---|---|
+| Throughput | at least 2 samples a cycle | 2.00 | 2.00 | 2.00 (bench at 0.999 ns) | `signoff` bench, `workload` |
+| Sample-to-decision latency | at most 33 cycles | 31 | 31 | 31 | `signoff` bench, `workload` |
+| Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | 93% (28 of 30), 95% (19 of 20), bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | `signoff` mutants |
+| Line and branch coverage | 90% each | 99.6%, 98.2% | 99.4%, 98.0% | 99.6%, 98.2%, bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | `signoff` coverage |
+| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | 65,559 synthesized, 67,931 placed | 67,324 synthesized, 69,954 placed | `signoff` size, placement |
+| Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 | 37,082.8 um2 | 37,082.8 um2 | `signoff` goals |
+| Utilization, placed | start at 52% | 54.5% | 54.5% | 55.1% | `signoff` placement |
+| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | +15.3 ps / +175.5 ps / +248.9 ps | +34.8 ps / +147.2 ps / +202.0 ps at 1.000 ns | `signoff` slack |
+| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | +10.1 ps / +16.8 ps / +10.1 ps | +16.4 ps / +17.1 ps / +10.1 ps | `signoff` slack |
+| Setup / hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | +7425.0 ps / +10.1 ps | +7497.8 ps / +16.4 ps | `signoff` slack |
+| Clock-pin slew at TT; skew, insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | 54.6 ps; 101 ps, 268 ps | 50.1 ps; 88 ps, 266 ps | `signoff` clocks |
+| Static IR drop, 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | 2.26% (15.8 mV) | 2.52% (17.7 mV) at 4.5 mW per SRAM | `signoff` ir |
+| Router and DRC markers | 0 | 0, 0 (40,850 in stock classes) | 0, 0 (40,928 in stock classes) | 0, 0 (41,433 in stock classes) | `signoff` routing, drc |
+| Power, workload at TT | reported | 76.4 mW (65.5 mW SRAM estimate) | 76.4 mW (65.5 mW SRAM estimate) | 85.6 mW (73.2 mW SRAM estimate) | `signoff` power |
+| Reserved M6 and M7 tracks | 0 shapes on 1,545 tracks | 0 signal shapes | 0 signal shapes | not finished when recorded | `scripts/rule_report.py` |
+| Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | not finished when recorded | `scripts/rule_report.py` |
+| Padding, cells with five or more signal pins | 0 misses | 0 sides short | 0 sides short | not finished when recorded | `scripts/rule_report.py` |
+| SLVT cells | at most 32% | 16 cells | 19 cells | 13 cells | `scripts/vt_mix.py` |
+| Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | not finished when recorded | `scripts/idle_power` |
+| Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | not finished when recorded | `scripts/scan_shift` |
+| No control output unknown after reset | 0 | PASS | PASS | PASS | `scripts/xcheck` |
+| ECO size against release 1.0 | goals of the ECO configuration | | 168 cells added, 133 removed, 0 resized, 0 moved, 588 nets rerouted | not applicable | `signoff` frozen |
 
 Closed since the third routed run: the APB access path into the statistics SRAMs (registered beside them, +5 to +31 ps of setup at SS in the release runs, with one ECO round), clock-pin slew (leaves split in the tree stage), the clock trunk on M6 and M7 only, the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
 
