@@ -45,9 +45,9 @@ Placed at 1.000 ns with all changes, setup at SS was +24.1 ps at worst (``u_defe
 Release runs
 ------------
 
-Each release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone with an empty build folder.
+Each release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone, the first two with an empty build folder.
 
-- The first, from 7b27104, ran the integrated RTL to sign-off. Its database was byte for byte the integrated trial's up to the trunk stage. Our four-state check could not build the RTL in Icarus, which cannot index a packed struct member with a loop variable, and CI failed there too. The CSR's one-hot word select now passes through plain vectors (ee4d8fe). That rewrite changed the synthesized netlist (67,334 cells against 66,142), so the run's database no longer stood for the sources, and we did not record its figures beyond this paragraph.
+- The first, from 7b27104, ran the integrated RTL to sign-off. Its database was byte for byte the integrated trial's up to the trunk stage. Our four-state check could not build the RTL in Icarus, which cannot index a packed struct member with a loop variable, and CI failed there too. The CSR's one-hot word select now passes through plain vectors (ee4d8fe). That rewrite changed the synthesized netlist (67,334 cells against 66,142), so the run's database no longer stood for the sources, and its figures stand only in the run table.
 - The second, from ee4d8fe, gave ``SIGNOFF FAIL edenton_mds_1ghz (not signed off): 22 passed; failed: electrical; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Setup slack at SS was +34.9 ps and every timing, clock, IR, DRC, LVS and crossing check passed. The electrical check found two pins over the 320 ps slew limit at SS:
 
 ::
@@ -55,7 +55,7 @@ Each release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean 
     fail slew/func/SS: 2 pins over; worst hold9696/A 0.4155 ns (at most 0.32),
       scan_out_buf_410959/A 0.3676 ns (at most 0.32)
 
-The first ECO round had buffered each scan output that a chain's last flop drove together with functional logic, with one buffer at the port that took the whole net. At 1.000 ns a chain ended at a flop of the staged profile about 200 um from its south-edge port, so the flop drove a long wire to the buffer and the buffer drove the flop's own loads back over the same distance. The first run showed the same pattern, and also 13 loads of one BUFx16f over the limit at FF (337 ps), behind a buffer that the first ECO round had inserted and whose wires it could not yet see. The ECO round now puts the port's buffer beside the flop, for the port alone, splits loads that read over the limit at any corner behind a buffer at their centre, and the second ECO round, which reads the first round's parasitics, gives the final database (62650cc). On the first run's routed database the new first round left no pin over the limit at SS, and the 13 loads at FF were split by the second round.
+The first ECO round had buffered each scan output that a chain's last flop drove together with functional logic, with one buffer at the port that took the whole net. At 1.000 ns a chain ended at a flop of the staged profile about 200 um from its south-edge port, so the flop drove a long wire to the buffer and the buffer drove the flop's own loads back over the same distance. The first run showed the same pattern, and also 13 loads of one BUFx16f over the limit at FF (337 ps), behind a buffer that the first ECO round had inserted and whose wires it could not yet see. The ECO round now puts the port's buffer beside the flop, for the port alone, splits loads that read over the limit at any corner behind a buffer at their centre, and the second ECO round, which reads the first round's parasitics, gives the final database (62650cc). In trials on a copy of the first run's routed database, the new first round left no pin over the limit at SS, and the second round split the 13 loads at FF, after which the flow's extraction showed no pin over the limit at SS or FF.
 
 - The third, at 62650cc, started from a clean clone of that commit with a copy of the second run's build folder up to its routed database (``13_final``), since 62650cc changes only the ECO rounds, the final stage, the idle-power check's clock and records after ee4d8fe. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then rebuilt the stages whose inputs had changed (extraction, both ECO rounds, GDS and views) and gave:
 
