@@ -143,8 +143,8 @@ verdict = [line for line in open(arguments.rules) if line.startswith("Verdict:")
 
 # README
 lines = [f"{TOP} hand-off", "",
-         f"Built from {database_name}, sha256 {database_hash}, which sign-off passed "
-         f"(verdict {signoff.get('verdict')}).",
+         f"Built from {database_name}, sha256 {database_hash}. Sign-off's verdict on it is "
+         f"{signoff.get('verdict')}" + ("." if signoff.get("verdict") == "PASS" else ", so it is not signed off."),
          "The SS and FF timing models and the IR drop are estimates, as their files say. The rule report's "
          f"verdict is {verdict[0].split(':', 1)[1].strip() if verdict else 'missing'}.", "",
          f"{'file':<40} {'sha256':<64}  contents"]
