@@ -437,5 +437,5 @@ The figures are from release 2.0's third release run (62650cc), from sign-off's 
 
 The pin comparison of our floorplan check (``pins/release``, in CI on the placed database of 62650cc) found every one of the 203 signal pins as in release 1.1's abstract, by name, direction, layer and rectangle within 1 nm, in the same order along each edge, on the same die of 152.604 x 243.000 um. The supply pins of the third run's abstract (14 VDD and 15 VSS straps on M9) equal release 1.1's rectangle for rectangle, compared once on the two abstracts and not by a committed check. If the chip keeps 3% of IR drop for both levels, its own grid may now drop at most 0.48% (3.3 mV) up to the M9 straps.
 
-``make handoff`` built the release 2.0 folder from the third run's database (``final.odb`` sha256 7c9f71eb...). Its abstract passed ``scripts/check_lef.py`` and its plain OpenSTA check gave the sign-off slack. The folder's rule report was written before the idle-power check had finished, so it carries no idle ratio.
+``make handoff`` built the release 2.0 folder from the third run's database (``final.odb`` sha256 7c9f71eb...). Its abstract passed ``scripts/check_lef.py``, its plain OpenSTA check gave the sign-off slack, and its rule report gives an idle-to-full-load power of 8.2% at SS. Its README states sign-off's verdict, OPEN.
 

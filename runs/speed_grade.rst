@@ -68,7 +68,7 @@ The first ECO round had buffered each scan output that a chain's last flop drove
     SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage,
       mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The first ECO round buffered 5 scan outputs beside their flops and split no load, and the second changed 6 nets and split no load. Its ``final.odb`` has sha256 7c9f71eb..., and ``runs/signoff.csv`` holds its record. The Vt mix (13 SLVT cells) and the four-state check on the RTL and the netlist passed. The rule report found 0 shapes on the 1,545 reserved tracks, 0 trunk shapes off M6 and M7 and 0 padding sides short. The function checks at 1.111 ns passed (bench 16 of 16, coverage, mutants, and gate simulation of both netlists in all twelve cases). The idle-power and scan-shift checks were still running when these records were written, so they are not claimed here. ``make handoff`` built the release 2.0 folder in the same clone: ``check_lef`` passed and the plain OpenSTA check of the folder gave the sign-off slack (``handoff_sta: PASS, func``, +34.826 ps setup and +16.422 ps hold at SS). Its rule report was written before the idle ratio existed and says so. This run is not a release run of one commit from an empty build folder, and such a run of 62650cc or later is still to be made.
+The first ECO round buffered 5 scan outputs beside their flops and split no load, and the second changed 6 nets and split no load. Its ``final.odb`` has sha256 7c9f71eb..., and ``runs/signoff.csv`` holds its record. The Vt mix (13 SLVT cells) and the four-state check on the RTL and the netlist passed. The rule report found 0 shapes on the 1,545 reserved tracks, 0 trunk shapes off M6 and M7 and 0 padding sides short. The function checks at 1.111 ns passed (bench 16 of 16, coverage, mutants, and gate simulation of both netlists in all twelve cases). The idle-power check, with the workload at 0.999 ns, gave 8.2% at SS (1.611 of 19.73 mW) and 3.8% at TT, and all 9 scan chains shifted (612 or 613 flops on ``core_clk``, 99 on ``apb_pclk``). ``make signoff`` ended with exit status 0. ``make handoff`` then built the release 2.0 folder (35 files) in the same clone: ``check_lef`` passed and the plain OpenSTA check of the folder gave the sign-off slack (``handoff_sta: PASS, func``, +34.826 ps setup and +16.422 ps hold at SS). Its README states the OPEN verdict. This run is not a release run of one commit from an empty build folder, and such a run of 62650cc or later is still to be made.
 
 Before and after
 ----------------
@@ -98,7 +98,7 @@ Release 1.1's figures are from its seventh release run, release 2.0's from the t
      - 13 (0.0%)
    * - Idle-to-full-load power at SS
      - 8.6%
-     - not measured when these records were written
+     - 8.2%, workload at 0.999 ns
    * - Static IR drop per rail
      - 2.26% (15.8 mV), 4 mW per SRAM
      - 2.52% (17.7 mV), 4.5 mW per SRAM

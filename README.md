@@ -12,9 +12,9 @@ The picture is release 2.0's final database from its third release run (62650cc)
 | 1.1 | f42951f | `make signoff THREADS=8` (release 1.0, then the ECO on it), then `make handoff-eco` | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f), and again in the seventh (2d6dae3) |
 | 2.0 | 62650cc (sources), later commits records | `make signoff THREADS=8`, then `make handoff` | the 1 GHz speed grade in release 1.1's slot: release 1.1's patches merged into the sources, the register block's decode and the port paths reworked for 1.000 ns, two ECO rounds, the same outline, pins and supply straps (`runs/speed_grade.rst`) | **not signed off**: SIGNOFF OPEN in the third release run (62650cc); the locked bench case `stats_follow` overruns its schedule at 0.999 ns |
 
-Release 2.0 is not signed off. Its third release run gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +34.8 ps of setup slack at SS and the port registers 36.2 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. The same RTL passes all twelve locked cases at 1.111 ns, where `signoff/edenton_mds_1ghz_bench1111.toml` gives line and branch coverage of 99.6% and 98.2% and catches 28 of 30 and 19 of 20 mutants (CI replica of 62650cc). With this bench the grade cannot reach SIGNOFF PASS. The third run was a clean clone of 62650cc given the second run's build folder up to the routed database, so it is not one run of one commit from an empty build folder, and the idle-power and scan-shift checks of its database were still running when these records were written. The rule report found no shape on the reserved tracks, no trunk shape off M6 and M7 and no padding miss. Gate simulation of both netlists passed all twelve cases at 1.111 ns in the same run. The second release run (ee4d8fe), clean from an empty build folder, failed sign-off only on two pins over the slew limit behind a scan output buffer, which the ECO rounds of 62650cc fixed (`runs/speed_grade.rst`).
+Release 2.0 is not signed off. Its third release run gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +34.8 ps of setup slack at SS and the port registers 36.2 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. The same RTL passes all twelve locked cases at 1.111 ns, where `signoff/edenton_mds_1ghz_bench1111.toml` gives line and branch coverage of 99.6% and 98.2% and catches 28 of 30 and 19 of 20 mutants (CI replica of 62650cc). With this bench the grade cannot reach SIGNOFF PASS. The third run was a clean clone of 62650cc given the second run's build folder up to the routed database, so it is not one run of one commit from an empty build folder. Every one of our own checks passed on its database: idle-to-full-load power 8.2% at SS with the workload at 0.999 ns, 13 SLVT cells, 9 of 9 scan chains shifting, the four-state check, and the rule report, which found no shape on the reserved tracks, no trunk shape off M6 and M7 and no padding miss. Gate simulation of both netlists passed all twelve cases at 1.111 ns in the same run. The second release run (ee4d8fe), clean from an empty build folder, failed sign-off only on two pins over the slew limit behind a scan output buffer, which the ECO rounds of 62650cc fixed (`runs/speed_grade.rst`).
 
-The third run meets 1.000 ns at every corner, so the grade's period holds and no slower period is given. `make handoff` then built the release 2.0 folder in the same clone, with the abstract LEF check and the plain OpenSTA check passing (+34.8 ps setup at SS, the sign-off figure), but its rule report was written before the idle-power check had finished, so it gives no idle ratio.
+The third run meets 1.000 ns at every corner, so the grade's period holds and no slower period is given. `make handoff` then built the release 2.0 folder (35 files) in the same clone, with the abstract LEF check and the plain OpenSTA check passing (+34.8 ps setup at SS, the sign-off figure), and its README states the OPEN verdict.
 
 ## Releases 1.0 and 1.1
 
@@ -54,8 +54,8 @@ The table gives the sixth release run (f42951f) for releases 1.0 and 1.1, from t
 | Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `scripts/rule_report.py` |
 | Padding, cells with five or more signal pins | 0 misses | 0 sides short | 0 sides short | 0 sides short | `scripts/rule_report.py` |
 | SLVT cells | at most 32% | 16 cells | 19 cells | 13 cells | `scripts/vt_mix.py` |
-| Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | not finished when recorded | `scripts/idle_power` |
-| Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | not finished when recorded | `scripts/scan_shift` |
+| Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | 8.2% (workload at 0.999 ns) | `scripts/idle_power` |
+| Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | `scripts/scan_shift` |
 | No control output unknown after reset | 0 | PASS | PASS | PASS | `scripts/xcheck` |
 | ECO size against release 1.0 | goals of the ECO configuration | | 168 cells added, 133 removed, 0 resized, 0 moved, 588 nets rerouted | not applicable | `signoff` frozen |
 
