@@ -14,7 +14,7 @@ The picture is release 2.0's final database from its third release run (62650cc)
 
 Release 2.0 is not signed off. Its third release run gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +34.8 ps of setup slack at SS and the port registers 36.2 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. The same RTL passes all twelve locked cases at 1.111 ns, where `signoff/edenton_mds_1ghz_bench1111.toml` gives line and branch coverage of 99.6% and 98.2% and catches 28 of 30 and 19 of 20 mutants (CI replica of 62650cc). With this bench the grade cannot reach SIGNOFF PASS. The third run was a clean clone of 62650cc given the second run's build folder up to the routed database, so it is not one run of one commit from an empty build folder. Every one of our own checks passed on its database: idle-to-full-load power 8.2% at SS with the workload at 0.999 ns, 13 SLVT cells, 9 of 9 scan chains shifting, the four-state check, and the rule report, which found no shape on the reserved tracks, no trunk shape off M6 and M7 and no padding miss. Gate simulation of both netlists passed all twelve cases at 1.111 ns in the same run. The second release run (ee4d8fe), clean from an empty build folder, failed sign-off only on two pins over the slew limit behind a scan output buffer, which the ECO rounds of 62650cc fixed (`runs/speed_grade.rst`).
 
-The third run meets 1.000 ns at every corner, so the grade's period holds and no slower period is given. `make handoff` then built the release 2.0 folder (35 files) in the same clone, with the abstract LEF check and the plain OpenSTA check passing (+34.8 ps setup at SS, the sign-off figure), and its README states the OPEN verdict.
+The third run meets 1.000 ns at every corner, so the grade's period holds and no slower period is given. Weaknesses of release 2.0 that stay: the worst setup path at SS is the add-compare-select loop (+34.8 ps at `u_acs.metric[56]`), which got no placement group or restructured compare; the ECO rounds judge their own new buffers on estimated wires until the next extraction; the SRAM timing and power rest on typical-only views and the 4.5 mW estimate; and the three mutant survivors at 1.111 ns get no better test while the bench is locked. `make handoff` then built the release 2.0 folder (35 files) in the same clone, with the abstract LEF check and the plain OpenSTA check passing (+34.8 ps setup at SS, the sign-off figure), and its README states the OPEN verdict.
 
 ## Releases 1.0 and 1.1
 
