@@ -17,9 +17,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # TEST MODE
-# The shift mode holds the scan enable high, which also opens every clock gate. OpenSTA then passes
-# no rising edge through the ICG cells, so the flow's own shift reports leave the gated registers untimed.
-set_case_analysis 1 [get_ports scan_en]
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+# The scan flops' enables are held at 1 in place of scan_en, because OpenSTA passes no rising edge
+# through an ICG whose test enable is held at 1. The clock gates' test enables stay free, so every
+# chain link into or out of a gated register is timed.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

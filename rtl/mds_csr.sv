@@ -359,12 +359,13 @@ module mds_csr (
   // MEMORY ACCESS
   // Profile and statistics requests are registered beside the memories and reach them in the
   // next cycle (S_ISSUE or S_WRITE), and their read word is registered there too (S_FETCH).
-  // A profile access claims the memories for one cycle before reading, and backs off
-  // if a load started in the cycle of the claim.
+  // A profile access holds off the start of a load from the cycle it waits for the memories,
+  // so it is served when the load running then ends. It claims the memories for one cycle
+  // before reading, and backs off if a load started in its decode cycle.
   assign engine_active = (state != S_IDLE) && (state != S_ACK);
   assign is_commit = decode.is_commit;
   assign uses_prof = decode.uses_prof;
-  assign apb_prof_busy = ((state == S_CLAIM) || (state == S_ISSUE)) && uses_prof;
+  assign apb_prof_busy = ((state == S_WAIT) || (state == S_CLAIM) || (state == S_ISSUE)) && uses_prof;
   assign apb_prof_req = engine_active && decode.prof_request;
   assign apb_stats_req = engine_active && is_stats;
   assign map_read = (state == S_WAIT) && is_map;
@@ -563,7 +564,6 @@ module mds_csr (
       settle <= '0;
       idle <= 1'b0;
       ack <= 1'b0;
-      ack_err <= 1'b0;
     end else begin
       state <= state_next;
       stale <= stale_next;
@@ -572,11 +572,6 @@ module mds_csr (
       end
       idle <= (state_next == S_IDLE) && !stale_next;
       ack <= state_next == S_ACK;
-      if (state == S_DECODE) begin
-        ack_err <= is_reg ? decode.reg_error : mem_error;
-      end else if (state == S_DATA) begin
-        ack_err <= 1'b0;
-      end
     end
   end
 
@@ -591,11 +586,15 @@ module mds_csr (
     end
   end
 
+  // The answer has no reset: a core reset can end the acknowledge after the APB side has seen
+  // it and before it sees the reset notice, and the answer must then still be the one given.
   always_ff @(posedge clk) begin
     if (state == S_DECODE) begin
       ack_rdata <= (write || !is_reg) ? '0 : reg_rdata;
+      ack_err <= is_reg ? decode.reg_error : mem_error;
     end else if (state == S_DATA) begin
       ack_rdata <= row_word;
+      ack_err <= 1'b0;
     end
   end
 

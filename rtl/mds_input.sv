@@ -62,6 +62,8 @@ module mds_input (
   logic       sector_open_next;
   logic       late;
   logic       no_profile;
+  logic       short_gap_seen;     // a rise with the gap unmet, a cycle before its event
+  logic       count_step;         // a processed sector's rise, two cycles before its count
 
   // EDGE DETECTION
   // in_gate resets high so that a gate already high after reset is not a sector
@@ -171,17 +173,23 @@ module mds_input (
 
   // SECTOR OUTCOME
   // Judged one cycle after the rise, so that the profile state seen is that of the rise cycle.
+  // A short gap, known at the rise, waits a cycle, so that every outcome of a sector and both
+  // counters in SECTORS change in one cycle, two after the rise cycle.
   assign late = zone_age != 6'(ZONE_AGE);
   assign no_profile = !profile_valid || load_busy || (profile_tag != in_zone);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sector_recorded <= 1'b0;
+      short_gap_seen <= 1'b0;
+      count_step <= 1'b0;
       event_short_gap <= 1'b0;
       event_late_zone <= 1'b0;
       event_no_profile <= 1'b0;
     end else begin
-      event_short_gap <= rise && !gap_met;
+      short_gap_seen <= rise && !gap_met;
+      count_step <= in_first;
+      event_short_gap <= short_gap_seen;
       event_late_zone <= in_first && late;
       event_no_profile <= in_first && no_profile;
       if (in_first) begin
@@ -191,7 +199,8 @@ module mds_input (
   end
 
   // COUNTERS
-  // The processed count steps to a value prepared a cycle ahead, as the position does.
+  // Both counters step in the cycle in which the sector's outcome is set. The processed count
+  // steps to a value prepared ahead, as the position does.
   always_ff @(posedge clk) begin
     if (rst) begin
       processed_count <= '0;
@@ -199,7 +208,7 @@ module mds_input (
       dropped_count <= '0;
       sector_samples <= '0;
     end else begin
-      if (accept) begin
+      if (count_step) begin
         processed_count <= processed_plus_one;
         processed_plus_one <= processed_count + 16'd2;
       end

@@ -68,6 +68,24 @@ module mds_profile_loader #(
     prof_addr = running ? zone : in_zone;
   end
 
+  // An APB profile access holds off a pending load for at most 4 cycles: its wait, two claims
+  // (a flush, then a read) and the read.
+  logic [2:0] held_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst || !(pending && apb_prof_busy)) begin
+      held_cycles <= '0;
+    end else begin
+      held_cycles <= held_cycles + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && pending && apb_prof_busy) begin
+      load_wait_bound: assert (held_cycles < 3'd4);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
