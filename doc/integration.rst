@@ -77,7 +77,11 @@ In the ``shift`` mode every port has 2.0 ns of input and output delay (min 50 ps
 Clocks
 ------
 
-``core_clk`` is the sample clock divided by two. The divider lies outside the block, so the chip delivers the divided clock at the ``core_clk`` pin, and the equalizer's samples must be launched from that clock or its phase at the boundary. ``apb_pclk`` is asynchronous to ``core_clk``. The block synchronizes everything that crosses, so the chip needs no relation between the two. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1.
+``core_clk`` is the sample clock divided by two. The divider lies outside the block, so the chip delivers the divided clock at the ``core_clk`` pin, and the equalizer's samples must be launched from that clock or its phase at the boundary.
+
+``apb_pclk`` is asynchronous to ``core_clk``, and with both resets at their least pulse of 4 cycles the block works while the ``apb_pclk`` period lies between one and 5.5 ``core_clk`` periods (1.0 to 5.5 ns at 1 GHz, 1.11 to 6.11 ns at 900 MHz), which holds the rated 5 ns at both rates. The core shows a 4-cycle reset to the APB side for 11 ``core_clk`` cycles, which must span two ``apb_pclk`` edges, and the core can still take a request that a 4-cycle APB reset has cut, dropping its idle flag within 3 ``core_clk`` cycles of the request's rise, which must happen before the APB side samples that flag again 5 ``apb_pclk`` cycles after the rise. The range keeps a margin on both conditions. It counts cycles at the block's clock pins and takes every crossing path to arrive within one period of its destination clock. The delivered SDC bounds the paths into ``apb_pclk`` at 5 ns, so an ``apb_pclk`` faster than 200 MHz needs them timed again at its own period.
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1.
 
 The insertion delays below are from the fifth release run (commit 5776233), measured by our clock report on its final database as the latest rising arrival at each register clock pin at SS, with the SDC's derates.
 

@@ -68,7 +68,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 200 MHz, asynchronous to ``core_clk``
+     - APB clock, 200 MHz, asynchronous to ``core_clk``, with a period of 1 to 5.5 ``core_clk`` periods
    * - south
      - ``apb_presetn``
      - in
