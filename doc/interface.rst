@@ -342,7 +342,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
      - [7:0] oldest word of the held ring, the write pointer when its event completed
      - 0
 
-``EVENTS`` bits are set by the events named and cleared by writing 1. ``RECORD`` is set by every record written. ``apb_irq`` is high while any ``EVENTS`` bit is set with its ``IRQ_ENABLE`` bit, a few cycles of both clocks after the event. ``ARMED`` is high while a ring records, and ``FROZEN`` while a completed event is held for APB. ``SECTOR_ACTIVE`` is high from a processed sector's rise cycle to the end of its drain. ``STATS_BUSY`` is high from a recorded sector's fall cycle to the end of its drain, and on to the end of its merge when there is one. It rises at the fall whether ``STATS_EN`` is set or not, since the merge takes ``STATS_EN`` only at the drain's end. The counters in ``SECTORS`` are taken at the rise cycle.
+``EVENTS`` bits are set by the events named and cleared by writing 1. ``RECORD`` is set by every record written. ``apb_irq`` is high while any ``EVENTS`` bit is set with its ``IRQ_ENABLE`` bit, a few cycles of both clocks after the event. ``ARMED`` is high while a ring records, and ``FROZEN`` while a completed event is held for APB. ``SECTOR_ACTIVE`` is high from a processed sector's rise cycle to the end of its drain. ``STATS_BUSY`` is high from a recorded sector's fall cycle to the end of its drain, and on to the end of its merge, the cycle after the merge's write-back, when there is one. It rises at the fall whether ``STATS_EN`` is set or not, since the merge takes ``STATS_EN`` only at the drain's end. The counters in ``SECTORS`` are taken at the rise cycle.
 
 Memory windows
 --------------

@@ -118,7 +118,7 @@ At the end of a recorded sector's drain, if ``CTRL.STATS_EN`` is set, the three 
 - the moment is ``(sum * R) >>> (L + 12)``, which is the per-sample mean with a relative error below 1/16,
 - the stored 16-bit value ``v`` becomes ``v + ((moment - v) >>> SHIFT)``, with ``v`` unsigned for the variance row and signed for the covariance rows.
 
-A pattern with ``C[p] = 0`` keeps its stored values, so data that never forms a pattern (alternating data leaves patterns 0 and 3 without hits) does not pull that pattern's variance toward zero. The moment lies within -9,792 to 9,792, and the new value lies between ``v`` and the moment, so it always fits. One multiplier serves the 12 sums (3 for each pattern) in turn, and the merge ends within about 30 cycles of its start, well inside the 72-cycle gap.
+A pattern with ``C[p] = 0`` keeps its stored values, so data that never forms a pattern (alternating data leaves patterns 0 and 3 without hits) does not pull that pattern's variance toward zero. The moment lies within -9,792 to 9,792, and the new value lies between ``v`` and the moment, so it always fits. One multiplier serves the 12 sums (3 for each pattern) in turn, and the merge ends with its write-back, 19 cycles after its start with 4 patterns and 31 with 8, inside the 72-cycle gap.
 
 Defect detector
 ---------------
@@ -135,7 +135,7 @@ and at the last pair of a window, or of the sector, the window is flagged when
 
 A full window has at most 32 samples, so ``E`` needs 19 bits (32 x 9,216 = 294,912). The detector accumulates the margin ``8*E - K*V`` instead of both sides. A pair adds at most 8 x 18,432 = 147,456 and takes off at most 255 x 2 x 65,535 = 33,422,850, so a pair's margin fits 26 signed bits and a window's, within 16 x 33,422,850 = 534,765,600 of zero, fits 30. A window is flagged when its margin is above zero.
 
-The variance read is served ahead of any APB access to the statistics memories and after a merge that is pending or running, and it waits one cycle for an APB write that is at the memories. A merge starts 40 cycles after its sector's fall and writes back 19 cycles later, before the 72-cycle gap is over, so with the contract kept the read is served in the rise cycle or the next one, and the row is in the detector's registers from cycle 3 at the latest. The first decided sample needs it at cycle 32. The row therefore holds every merge of the zone and every APB write whose memory write came before the read.
+The variance read is served ahead of any APB access to the statistics memories and after a merge that is pending or running, and it waits one cycle for an APB write that is at the memories. A merge starts 40 cycles after its sector's fall and writes back 19 cycles later (31 with 8 patterns), before the 72-cycle gap is over, so with the contract kept the read is served in the rise cycle or the next one, and the row is in the detector's registers from cycle 3 at the latest. The first decided sample needs it at cycle 32. The row therefore holds every merge of the zone and every APB write whose memory write came before the read.
 
 A flagged window is a trigger. A flagged window of a recorded sector writes its record while ``CTRL.DEFECT_EN`` is set.
 
