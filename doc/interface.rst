@@ -279,7 +279,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
    * - 0x008
      - ``TARGET``
      - RW
-     - [5:0] ``G0``, [13:8] ``G1``, signed. A write clears the profile's valid bit
+     - [5:0] ``G0``, [13:8] ``G1``, signed. A write clears the profile's valid bit whatever its strobes
      - 0x0C0C
    * - 0x00C
      - ``DEFECT_CFG``
@@ -294,7 +294,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
    * - 0x014
      - ``PROFILE_COMMIT``
      - WO
-     - any write clears the profile's valid bit, reads 0
+     - a write clears the profile's valid bit whatever its strobes, reads 0
      - 0
    * - 0x018
      - ``STATUS``
@@ -319,7 +319,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
    * - 0x028
      - ``SECTOR_SAMPLES``
      - RO
-     - [17:0] samples in the last processed sector, two per pair
+     - [17:0] samples in the last processed sector, two per pair, set at its fall cycle
      - 0
    * - 0x02C
      - ``MAP_STATUS``
@@ -342,7 +342,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
      - [7:0] oldest word of the held ring, the write pointer when its event completed
      - 0
 
-``EVENTS`` bits are set by the events named and cleared by writing 1. ``RECORD`` is set by every record written. ``apb_irq`` is high while any ``EVENTS`` bit is set with its ``IRQ_ENABLE`` bit, a few cycles of both clocks after the event. ``ARMED`` is high while a ring records, and ``FROZEN`` while a completed event is held for APB. ``SECTOR_ACTIVE`` is high from a processed sector's rise cycle to the end of its drain. ``STATS_BUSY`` is high from a recorded sector's fall cycle to the end of its drain, and on to the end of its merge, the cycle after the merge's write-back, when there is one. It rises at the fall whether ``STATS_EN`` is set or not, since the merge takes ``STATS_EN`` only at the drain's end. The counters in ``SECTORS`` are taken at the rise cycle.
+``EVENTS`` bits are set by the events named and cleared by writing 1. ``SHORT_GAP``, ``LATE_ZONE`` and ``NO_PROFILE`` are set two cycles after the sector's rise cycle, and ``RECORD`` is set by every record written. ``apb_irq`` is high while any ``EVENTS`` bit is set with its ``IRQ_ENABLE`` bit, within 3 ``apb_pclk`` cycles of the ``core_clk`` edge at which ``EVENTS`` or ``IRQ_ENABLE`` changes. ``ARMED`` is high while a ring records, and ``FROZEN`` while a completed event is held for APB. ``SECTOR_ACTIVE`` is high from a processed sector's rise cycle to the end of its drain. ``STATS_BUSY`` is high from a recorded sector's fall cycle to the end of its drain, and on to the end of its merge, the cycle after the merge's write-back, when there is one. It rises at the fall whether ``STATS_EN`` is set or not, since the merge takes ``STATS_EN`` only at the drain's end. Both counters in ``SECTORS``, processed and dropped, step with the sector's events, two cycles after its rise cycle.
 
 Memory windows
 --------------
