@@ -145,7 +145,7 @@ The block checks the first two items at every rise, and the outcome is one of th
 
 A short gap takes precedence, so an ignored sector sets only ``SHORT_GAP``. A processed sector can set both ``LATE_ZONE`` and ``NO_PROFILE``, and counts once as dropped.
 
-The zone of a sector is ``smp_zone`` in its rise cycle. It is kept for the whole sector, its merge and its records, so ``smp_zone`` may change in the first gap cycle. Position 0 is the rise cycle's pair, and positions count pairs.
+The zone of a sector is ``smp_zone`` in its rise cycle. It is kept for the whole sector, its merge and its records, so ``smp_zone`` may change in any cycle after the rise cycle. Position 0 is the rise cycle's pair, and positions count pairs.
 
 A processed sector drains for 40 cycles after its fall. Decisions for its last pairs leave the detector in that time, and its statistics merge starts at the end of the drain.
 
@@ -154,7 +154,7 @@ Profiles
 
 A profile is the 192-bit set of coefficients for one head/zone (see "Memory windows"). The profile in use is loaded into coefficient registers, together with the target taps ``G0`` and ``G1``. It carries a valid bit and the zone it was loaded for (the tag).
 
-A load starts in any cycle in which all of these hold: ``smp_gate`` is low, at least 40 cycles have passed since the last fall cycle (or no sector has begun since reset), no load is running, and the profile is not valid or its tag differs from ``smp_zone`` in that cycle. The load takes the zone of its start cycle. It ends 24 cycles after it starts, and from then the profile is valid with that tag.
+A load starts in any cycle in which all of these hold: ``smp_gate`` is low, at least 40 cycles have passed since the last fall cycle (or no sector has begun since reset), no load is running, and the profile is not valid or its tag differs from ``smp_zone`` in that cycle. The load takes the zone of its start cycle. Valid is low from the cycle after a load starts. It ends 24 cycles after it starts, and from then the profile is valid with that tag. A load whose start conditions hold while an APB access is using the memories starts when that access ends, at most 4 cycles later, so a rise before then finds no load to abandon.
 
 A running load is abandoned, and the profile left not valid, when ``smp_gate`` rises, when ``PROFILE_COMMIT`` or ``TARGET`` is written, or on core reset. Valid is also cleared, without a load running, by a write of ``PROFILE_COMMIT`` or ``TARGET``. Writes to the profile windows never start a load, so firmware rewrites a profile and then writes ``PROFILE_COMMIT`` once.
 
@@ -165,7 +165,7 @@ Profile writes do not reach the profile memories one word at a time. They collec
 
 A load therefore reads either the whole old or the whole new profile of its zone, even when the zone changes, ``TARGET`` is written or a reset comes in the middle of a rewrite. Core reset empties the stage, so a rewrite cut short by it is lost and the memories keep the old profile.
 
-A sector has a valid profile when, in its rise cycle, the profile is valid, no load is running and the tag equals the sector's zone. With the contract kept, a load for the new zone has ended before the rise, because the zone is stable from 32 cycles before the rise and the drain ends 32 cycles before it at the latest.
+A sector has a valid profile when, in its rise cycle, the profile is valid, no load is running and the tag equals the sector's zone. A sector without a valid profile runs on the coefficients of the last load that ended, all zero after a core reset. With the contract kept, a load for the new zone has ended before the rise, because the zone is stable from 32 cycles before the rise and the drain ends 32 cycles before it at the latest.
 
 Defect records
 --------------
@@ -404,7 +404,7 @@ Where requests meet
      - Outcome
    * - profile memories
      - load and APB access
-     - The load has priority. An APB access that arrives during a load waits for its end. A load that starts while an APB access is using the memories waits for that access, which takes at most 3 cycles. ``PROFILE_COMMIT`` abandons a running load and writes the staged profile two cycles later, before a new load can start.
+     - A running load has priority, and an APB access that arrives during a load is served when that load ends, before the next load starts. A load whose start conditions hold while an APB access is using the memories starts when that access ends (see "Profiles"). ``PROFILE_COMMIT`` abandons a running load and writes the staged profile two cycles later, before a new load can start.
    * - statistics memories
      - merge, variance read at a rise, and APB access
      - The merge has priority, then the variance read. An APB access that arrives while ``STATS_BUSY`` is high waits for the merge to end, so a read in that time returns the merged row and a write lands after the merge. With ``STATS_EN`` clear at the drain's end there is no merge, and the access waits for the drain's end and then finds the row unchanged. An APB access waits one cycle for the variance read.
@@ -422,7 +422,7 @@ Where requests meet
      - The load is abandoned. A sector in progress keeps the coefficients it started with, and the profile is loaded again after its drain.
    * - ``DEFECT_CFG``
      - write during a sector
-     - Takes effect at the next window.
+     - Takes effect at the first window that the detector opens after the write, which starts where the current window ends.
    * - ``MERGE_CFG``, ``CTRL``
      - write during a sector
      - Taken at the merge start and at each record or merge decision.
