@@ -241,7 +241,7 @@ The two capture memories (``u_capture0`` and ``u_capture1``) are two rings of 25
    * - [3:0]
      - zero
 
-The decision register holds the decision for the pair that was in the input register 31 cycles earlier, so in a word with both halves valid the first position is 31 above the second. Position fields hold their last value outside a sector.
+The decision register holds the decision for the pair that was in the input register 31 cycles earlier, so in a word with both halves valid the first position is 31 above the second. Position fields hold their last value outside a processed sector, and are free before the first pair and the first decision after a reset. The sample and decision fields of a half whose bit 16 or 19 is clear are free.
 
 A flagged window (recorded or not) is a trigger. The trigger of a window reaches the capture unit 6 cycles after the decision register held the window's last pair. At a trigger the recording ring, if armed, loads its post-trigger count from ``CAPTURE_CTRL.POST``, and each later write that is not in a trigger cycle decrements it. The write that brings the count to zero is the last, and the event is then complete. With ``POST`` at zero the event completes in the trigger cycle, after that cycle's write. Each trigger restarts the count.
 
@@ -458,7 +458,7 @@ Resets
    * - ``core_rst_n`` falls
      - The reset passes its synchronizer at the next two ``core_clk`` edges, and the core registers are reset at the third. Until that edge the core runs on and its ports work as usual, so samples are taken and a record on the east port can still be taken, which then counts as sent. From the following cycle ``rec_valid`` is low.
    * - ``core_rst_n`` low
-     - Every core register returns to its reset value, the map is empty, the capture is neither armed nor frozen and ``HOLD`` is 0, the profile is not valid, the profile stage is empty, ``rec_valid`` is low and samples are ignored. Memory contents are kept. APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core.
+     - Every core register returns to its reset value, the map is empty, the capture is neither armed nor frozen and ``HOLD`` is 0, the profile is not valid, the profile stage is empty, ``rec_valid`` is low and samples are ignored. Memory contents are kept, and either capture ring may record first afterwards. APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core. A merge, or an APB write answered with ``apb_pslverr``, that the reset cuts has either taken effect or not.
    * - ``core_rst_n`` rises
      - The core registers are reset for the last time at the second ``core_clk`` edge after the rise, so a 4-cycle pulse resets them at exactly 4 edges. A sector begins only after ``smp_gate`` has been seen low. The gap rule counts as met, and the zone counts as changed in the first cycle after reset, so a sector that rises within 32 cycles of the reset's end is late. The core tells the APB side of its reset from the cycle after the reset starts until 8 cycles after it ends, so that even a 4-cycle reset, which is shorter than an ``apb_pclk`` period, is always seen there. The APB side therefore sees the end of the reset within 5 ``apb_pclk`` cycles, and an access started before that completes with ``apb_pslverr``. Later accesses complete normally.
    * - ``apb_presetn`` falls
