@@ -81,7 +81,7 @@ Clocks
 
 ``apb_pclk`` is asynchronous to ``core_clk``, and with both resets at their least pulse of 4 cycles the block works while the ``apb_pclk`` period lies between one and 5.5 ``core_clk`` periods (1.0 to 5.5 ns at 1 GHz, 1.11 to 6.11 ns at 900 MHz), which holds the rated 5 ns at both rates. The core shows a 4-cycle reset to the APB side for 11 ``core_clk`` cycles, which must span two ``apb_pclk`` edges, and the core can still take a request that a 4-cycle APB reset has cut, dropping its idle flag within 3 ``core_clk`` cycles of the request's rise, which must happen before the APB side samples that flag again 5 ``apb_pclk`` cycles after the rise. The range keeps a margin on both conditions. It counts cycles at the block's clock pins and takes every crossing path to arrive within one period of its destination clock. The delivered SDC bounds the paths into ``apb_pclk`` at 5 ns, so an ``apb_pclk`` faster than 200 MHz needs them timed again at its own period.
 
-In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` held at 1.
+In the ``shift`` mode both clocks run at 10 ns and the tester holds ``scan_en`` at 1. The shift SDC holds the SE pin of every scan flop at 1 instead and leaves the clock gates' test enables free, because OpenSTA passes no clock edge through an ICG whose test enable is held at 1. The hand-off's shift SDC, its shift timing views and the plain OpenSTA check therefore time every chain link, into and out of the registers behind clock gates as well.
 
 The insertion delays below are from the fifth release run (commit 5776233), measured by our clock report on its final database as the latest rising arrival at each register clock pin at SS, with the SDC's derates.
 
@@ -158,7 +158,7 @@ The project SDC takes the reference of every port delay from the sign-off tool's
 
 An input budget of 500 ps therefore means that the data must be stable at the pin at most 500 ps after the clock edge reaches the block's average register. An output budget of 560 ps leaves the chip 560 ps from the pin to its own register, counted against the next edge at the same reference.
 
-Sign-off reads the SDC after the extracted parasitics, so the reference is chosen on extracted wires. The stand-alone SDC is written in the same order, one file for each mode and corner, because the chosen register depends on the corner, and in ``shift`` the registers behind clock gates take no clock edge. Each file names its registers and needs nothing from the sign-off installation. On the final database of the fifth release run (5776233) ``at_mean_arrival`` chose:
+Sign-off reads the SDC after the extracted parasitics, so the reference is chosen on extracted wires. The stand-alone SDC is written in the same order, one file for each mode and corner, because the chosen register depends on the corner. Each file names its registers and needs nothing from the sign-off installation. On the final database of the fifth release run (5776233) ``at_mean_arrival`` chose:
 
 .. list-table::
    :header-rows: 1
