@@ -68,7 +68,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 200 MHz, asynchronous to ``core_clk``
+     - APB clock, 200 MHz, asynchronous to ``core_clk``, with a period of 1 to 5.5 ``core_clk`` periods
    * - south
      - ``apb_presetn``
      - in
@@ -145,7 +145,7 @@ The block checks the first two items at every rise, and the outcome is one of th
 
 A short gap takes precedence, so an ignored sector sets only ``SHORT_GAP``. A processed sector can set both ``LATE_ZONE`` and ``NO_PROFILE``, and counts once as dropped.
 
-The zone of a sector is ``smp_zone`` in its rise cycle. It is kept for the whole sector, its merge and its records, so ``smp_zone`` may change in the first gap cycle. Position 0 is the rise cycle's pair, and positions count pairs.
+The zone of a sector is ``smp_zone`` in its rise cycle. It is kept for the whole sector, its merge and its records, so ``smp_zone`` may change in any cycle after the rise cycle. Position 0 is the rise cycle's pair, and positions count pairs.
 
 A processed sector drains for 40 cycles after its fall. Decisions for its last pairs leave the detector in that time, and its statistics merge starts at the end of the drain.
 
@@ -154,7 +154,7 @@ Profiles
 
 A profile is the 192-bit set of coefficients for one head/zone (see "Memory windows"). The profile in use is loaded into coefficient registers, together with the target taps ``G0`` and ``G1``. It carries a valid bit and the zone it was loaded for (the tag).
 
-A load starts in any cycle in which all of these hold: ``smp_gate`` is low, at least 40 cycles have passed since the last fall cycle (or no sector has begun since reset), no load is running, and the profile is not valid or its tag differs from ``smp_zone`` in that cycle. The load takes the zone of its start cycle. It ends 24 cycles after it starts, and from then the profile is valid with that tag.
+A load starts in any cycle in which all of these hold: ``smp_gate`` is low, at least 40 cycles have passed since the last fall cycle (or no sector has begun since reset), no load is running, and the profile is not valid or its tag differs from ``smp_zone`` in that cycle. The load takes the zone of its start cycle. Valid is low from the cycle after a load starts. It ends 24 cycles after it starts, and from then the profile is valid with that tag. A load whose start conditions hold while an APB access is using the memories starts when that access ends, at most 4 cycles later, so a rise before then finds no load to abandon.
 
 A running load is abandoned, and the profile left not valid, when ``smp_gate`` rises, when ``PROFILE_COMMIT`` or ``TARGET`` is written, or on core reset. Valid is also cleared, without a load running, by a write of ``PROFILE_COMMIT`` or ``TARGET``. Writes to the profile windows never start a load, so firmware rewrites a profile and then writes ``PROFILE_COMMIT`` once.
 
@@ -165,7 +165,7 @@ Profile writes do not reach the profile memories one word at a time. They collec
 
 A load therefore reads either the whole old or the whole new profile of its zone, even when the zone changes, ``TARGET`` is written or a reset comes in the middle of a rewrite. Core reset empties the stage, so a rewrite cut short by it is lost and the memories keep the old profile.
 
-A sector has a valid profile when, in its rise cycle, the profile is valid, no load is running and the tag equals the sector's zone. With the contract kept, a load for the new zone has ended before the rise, because the zone is stable from 32 cycles before the rise and the drain ends 32 cycles before it at the latest.
+A sector has a valid profile when, in its rise cycle, the profile is valid, no load is running and the tag equals the sector's zone. A sector without a valid profile runs on the coefficients of the last load that ended, all zero after a core reset. With the contract kept, a load for the new zone has ended before the rise, because the zone is stable from 32 cycles before the rise and the drain ends 32 cycles before it at the latest.
 
 Defect records
 --------------
@@ -241,7 +241,7 @@ The two capture memories (``u_capture0`` and ``u_capture1``) are two rings of 25
    * - [3:0]
      - zero
 
-The decision register holds the decision for the pair that was in the input register 31 cycles earlier, so in a word with both halves valid the first position is 31 above the second. Position fields hold their last value outside a sector.
+The decision register holds the decision for the pair that was in the input register 31 cycles earlier, so in a word with both halves valid the first position is 31 above the second. Position fields hold their last value outside a processed sector, and are free before the first pair and the first decision after a reset. The sample and decision fields of a half whose bit 16 or 19 is clear are free.
 
 A flagged window (recorded or not) is a trigger. The trigger of a window reaches the capture unit 6 cycles after the decision register held the window's last pair. At a trigger the recording ring, if armed, loads its post-trigger count from ``CAPTURE_CTRL.POST``, and each later write that is not in a trigger cycle decrements it. The write that brings the count to zero is the last, and the event is then complete. With ``POST`` at zero the event completes in the trigger cycle, after that cycle's write. Each trigger restarts the count.
 
@@ -279,7 +279,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
    * - 0x008
      - ``TARGET``
      - RW
-     - [5:0] ``G0``, [13:8] ``G1``, signed. A write clears the profile's valid bit
+     - [5:0] ``G0``, [13:8] ``G1``, signed. A write clears the profile's valid bit whatever its strobes
      - 0x0C0C
    * - 0x00C
      - ``DEFECT_CFG``
@@ -294,7 +294,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
    * - 0x014
      - ``PROFILE_COMMIT``
      - WO
-     - any write clears the profile's valid bit, reads 0
+     - a write clears the profile's valid bit whatever its strobes, reads 0
      - 0
    * - 0x018
      - ``STATUS``
@@ -319,7 +319,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
    * - 0x028
      - ``SECTOR_SAMPLES``
      - RO
-     - [17:0] samples in the last processed sector, two per pair
+     - [17:0] samples in the last processed sector, two per pair, set at its fall cycle
      - 0
    * - 0x02C
      - ``MAP_STATUS``
@@ -342,7 +342,7 @@ Registers are 32 bits wide at word addresses. Unlisted bits read 0. A write to a
      - [7:0] oldest word of the held ring, the write pointer when its event completed
      - 0
 
-``EVENTS`` bits are set by the events named and cleared by writing 1. ``RECORD`` is set by every record written. ``apb_irq`` is high while any ``EVENTS`` bit is set with its ``IRQ_ENABLE`` bit, a few cycles of both clocks after the event. ``ARMED`` is high while a ring records, and ``FROZEN`` while a completed event is held for APB. ``SECTOR_ACTIVE`` is high from a processed sector's rise cycle to the end of its drain. ``STATS_BUSY`` is high from a recorded sector's fall cycle to the end of its drain, and on to the end of its merge when there is one. It rises at the fall whether ``STATS_EN`` is set or not, since the merge takes ``STATS_EN`` only at the drain's end. The counters in ``SECTORS`` are taken at the rise cycle.
+``EVENTS`` bits are set by the events named and cleared by writing 1. ``SHORT_GAP``, ``LATE_ZONE`` and ``NO_PROFILE`` are set two cycles after the sector's rise cycle, and ``RECORD`` is set by every record written. ``apb_irq`` is high while any ``EVENTS`` bit is set with its ``IRQ_ENABLE`` bit, within 3 ``apb_pclk`` cycles of the ``core_clk`` edge at which ``EVENTS`` or ``IRQ_ENABLE`` changes. ``ARMED`` is high while a ring records, and ``FROZEN`` while a completed event is held for APB. ``SECTOR_ACTIVE`` is high from a processed sector's rise cycle to the end of its drain. ``STATS_BUSY`` is high from a recorded sector's fall cycle to the end of its drain, and on to the end of its merge, the cycle after the merge's write-back, when there is one. It rises at the fall whether ``STATS_EN`` is set or not, since the merge takes ``STATS_EN`` only at the drain's end. Both counters in ``SECTORS``, processed and dropped, step with the sector's events, two cycles after its rise cycle.
 
 Memory windows
 --------------
@@ -404,7 +404,7 @@ Where requests meet
      - Outcome
    * - profile memories
      - load and APB access
-     - The load has priority. An APB access that arrives during a load waits for its end. A load that starts while an APB access is using the memories waits for that access, which takes at most 3 cycles. ``PROFILE_COMMIT`` abandons a running load and writes the staged profile two cycles later, before a new load can start.
+     - A running load has priority, and an APB access that arrives during a load is served when that load ends, before the next load starts. A load whose start conditions hold while an APB access is using the memories starts when that access ends (see "Profiles"). ``PROFILE_COMMIT`` abandons a running load and writes the staged profile two cycles later, before a new load can start.
    * - statistics memories
      - merge, variance read at a rise, and APB access
      - The merge has priority, then the variance read. An APB access that arrives while ``STATS_BUSY`` is high waits for the merge to end, so a read in that time returns the merged row and a write lands after the merge. With ``STATS_EN`` clear at the drain's end there is no merge, and the access waits for the drain's end and then finds the row unchanged. An APB access waits one cycle for the variance read.
@@ -422,7 +422,7 @@ Where requests meet
      - The load is abandoned. A sector in progress keeps the coefficients it started with, and the profile is loaded again after its drain.
    * - ``DEFECT_CFG``
      - write during a sector
-     - Takes effect at the next window.
+     - Takes effect at the first window that the detector opens after the write, which starts where the current window ends.
    * - ``MERGE_CFG``, ``CTRL``
      - write during a sector
      - Taken at the merge start and at each record or merge decision.
@@ -458,7 +458,7 @@ Resets
    * - ``core_rst_n`` falls
      - The reset passes its synchronizer at the next two ``core_clk`` edges, and the core registers are reset at the third. Until that edge the core runs on and its ports work as usual, so samples are taken and a record on the east port can still be taken, which then counts as sent. From the following cycle ``rec_valid`` is low.
    * - ``core_rst_n`` low
-     - Every core register returns to its reset value, the map is empty, the capture is neither armed nor frozen and ``HOLD`` is 0, the profile is not valid, the profile stage is empty, ``rec_valid`` is low and samples are ignored. Memory contents are kept. APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core.
+     - Every core register returns to its reset value, the map is empty, the capture is neither armed nor frozen and ``HOLD`` is 0, the profile is not valid, the profile stage is empty, ``rec_valid`` is low and samples are ignored. Memory contents are kept, and either capture ring may record first afterwards. APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core. A merge, or an APB write answered with ``apb_pslverr``, that the reset cuts has either taken effect or not.
    * - ``core_rst_n`` rises
      - The core registers are reset for the last time at the second ``core_clk`` edge after the rise, so a 4-cycle pulse resets them at exactly 4 edges. A sector begins only after ``smp_gate`` has been seen low. The gap rule counts as met, and the zone counts as changed in the first cycle after reset, so a sector that rises within 32 cycles of the reset's end is late. The core tells the APB side of its reset from the cycle after the reset starts until 8 cycles after it ends, so that even a 4-cycle reset, which is shorter than an ``apb_pclk`` period, is always seen there. The APB side therefore sees the end of the reset within 5 ``apb_pclk`` cycles, and an access started before that completes with ``apb_pslverr``. Later accesses complete normally.
    * - ``apb_presetn`` falls
