@@ -181,10 +181,35 @@ bench-slow: $(BENCH_SLOW)/design.json
 	signoff run signoff/$(CONFIG)_bench1111.toml --only design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/ci_bench1111
 
+# EXTRA BENCH
+# The cases of the mends in 281b8f4 are run by the locked testbench at the design's period and at
+# 1.111 ns, with the RTL's assertions compiled in. Verilator prints its own lines after the bench's
+# verdict, so those are dropped before the last line is read. SOURCES can name other RTL to show
+# that the cases fail on it.
+BENCH_EXTRA := build/bench_extra
+BENCH_EXTRA_CASES := profile_loads sector_counts refused_reset
+BENCH_EXTRA_PERIODS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') 1.111
+BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv \
+  tb/models/fakeregfile_64x64.sv scripts/icg_model.v
+.PHONY: bench-extra
+bench-extra:
+	@test "$(words $(BENCH_EXTRA_PERIODS))" = 2 || { echo "bench-extra: design.json gives no core clock period"; exit 1; }
+	@rm -rf $(BENCH_EXTRA) && mkdir -p $(BENCH_EXTRA)
+	verilator --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module edenton_mds_tb -Mdir $(BENCH_EXTRA)/obj \
+	  $(SOURCES) $(BENCH_MODELS) tb/edenton_mds_tb.sv > $(BENCH_EXTRA)/build.log 2>&1 || (tail $(BENCH_EXTRA)/build.log; false)
+	@failed=0; for name in $(BENCH_EXTRA_CASES); do for period in $(BENCH_EXTRA_PERIODS); do \
+	  log=$(BENCH_EXTRA)/$$name-$$period.log; \
+	  $(BENCH_EXTRA)/obj/Vedenton_mds_tb +test=$$name +period_ns=$$period > $$log 2>&1; \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  echo "$$name at $$period ns: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || { grep -m 3 "^BENCH FAIL" $$log; failed=$$((failed + 1)); }; \
+	done; done; \
+	[ $$failed = 0 ] || { echo "bench-extra: $$failed runs failed"; exit 1; }
+
 # CI
 # The landing check: model tests, the bench with coverage and mutants, the flow through
 # placement with its reports, sign-off's early check, our floorplan and four-state checks, and
-# the function checks with the bench at 1.111 ns.
+# the function checks with the bench at 1.111 ns, and the cases of the port mends at both periods.
 ci:
 	/usr/bin/python3 -m pytest -q model/test_model.py
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
@@ -193,7 +218,8 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-fault
 	scripts/xcheck
 	$(MAKE) bench-slow
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) bench-extra
+	@echo "ci: 8 passed, 0 failed"
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final database unless told otherwise.

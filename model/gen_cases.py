@@ -205,17 +205,20 @@ class Case:
         return rise, fall
 
     # APB
-    def at(self, cycle, exact=False):
+    # lands: the cycle at which the model places the access in every run, for a read that accepts
+    # the value on either side of it
+    def at(self, cycle, exact=False, lands=None):
         if cycle < self.cursor:
             raise CaseError('%s: APB command at %d overruns the schedule (%d)' % (self.name, cycle, self.cursor))
-        lands = cycle + WAIT_LANDING if exact else None
+        if exact:
+            lands = cycle + WAIT_LANDING
         self.commands.append(Command(mds.OP_WAIT, param=cycle, lands=lands))
         self.checks.append(None)
         self.cursor = cycle
 
-    def command(self, command, check, budget=ACCESS_CYCLES, at=None, exact=False):
+    def command(self, command, check, budget=ACCESS_CYCLES, at=None, exact=False, lands=None):
         if at is not None:
-            self.at(at, exact)
+            self.at(at, exact, lands)
         self.commands.append(command)
         self.checks.append(check)
         self.cursor += budget
@@ -241,7 +244,7 @@ class Case:
     # exact: the model places the access where the bench does, in every run
     def read(self, address, mask=0xFFFFFFFF, at=None, error=None, budget=ACCESS_CYCLES, either=False,
              unchecked=False, abort=None, known_only=False, expect=None, or_error=False, wait_bound=None,
-             at_once=False, exact=False):
+             at_once=False, exact=False, lands=None):
         if or_error and expect is None:
             raise CaseError('%s: a read that may fail needs its expected value' % self.name)
         if wait_bound is not None and either:
@@ -259,7 +262,8 @@ class Case:
         if wait_bound is not None:
             param = wait_bound
         resolved = address if isinstance(address, int) else 0
-        return self.command(Command(mds.OP_READ, resolved, 0xF, flags, 0, mask, param), check, budget, at, exact)
+        return self.command(Command(mds.OP_READ, resolved, 0xF, flags, 0, mask, param), check, budget, at, exact,
+                            lands)
 
     # at_once: the next access starts its setup phase on the edge at which apb_presetn rises
     def apb_reset(self, cycles, at=None, at_once=False):
@@ -1652,6 +1656,150 @@ def run_core_reset(case):
     case.finish()
 
 
+# RUN 13: PROFILE ACCESS BETWEEN LOADS
+CYCLING_ZONES = (0x50, 0x51, 0x52, 0x53, 0x54)
+CYCLING_LEAD = 200
+CYCLING_TAIL = 600
+PROFILE_READ_WAIT = 11          # apb_pclk edges, 5 on idle memories and 6 for a load at 1.111 ns
+CHANGE_LEADS = range(1, 13)
+CHANGE_AFTER = 12
+
+
+def next_zone(case):
+    return CYCLING_ZONES[(CYCLING_ZONES.index(case.zone) + 1) % len(CYCLING_ZONES)]
+
+
+def run_profile_loads(case):
+    zones = [Zone(number, case.rng) for number in CYCLING_ZONES]
+    case.begin(zones[0].number)
+    case.configure(zones)
+    case.settle()
+
+    # A new zone in every cycle, so each load ends on a zone other than its tag and the next starts
+    # at once. Each stretch has one read, which arrives at another point of a load.
+    words = [(zones[1], 0, 0), (zones[3], 1, 1), (zones[0], 2, 0), (zones[4], 0, 1)]
+    stretches = []
+    for index, (zone, row, half) in enumerate(words):
+        begin = case.now
+        stretches.append((begin, begin + CYCLING_LEAD + CYCLING_TAIL))
+        case.read(profile_address(zone.number, row, half), wait_bound=PROFILE_READ_WAIT,
+                  at=begin + CYCLING_LEAD + 7 * index)
+        for _ in range(CYCLING_LEAD + CYCLING_TAIL):
+            case.idle(1, zone=next_zone(case))
+        if case.cursor > case.now:
+            raise CaseError('%s: a read outlasts the changing zone' % case.name)
+        case.idle(MARGIN)
+    case.read_profile(zones[1].number, at=max(case.cursor, case.now))
+    case.notes.append(('stretches', stretches))
+
+    # A single zone change in a load. The load of the first zone ends on the second, whose load
+    # would then follow at once.
+    for attempt, lead in enumerate(CHANGE_LEADS):
+        first, second = zones[1 + attempt % 2], zones[3 + attempt % 2]
+        case.settle(zone=zones[0].number)
+        case.idle(mds.LOAD_CYCLES + 40)
+        change = case.now
+        row, half = divmod(attempt % 6, 2)
+        case.read(profile_address(first.number, row, half), wait_bound=PROFILE_READ_WAIT,
+                  at=change + lead - WAIT_LANDING)
+        case.idle(CHANGE_AFTER, zone=first.number)
+        case.idle(2 * mds.LOAD_CYCLES + 40, zone=second.number)
+
+    # A sector on the last profile loaded, then every profile read back
+    case.settle()
+    rise, fall = case.sector(sector_data(case, second, 600, [(300, 12)]), second.number)
+    case.idle(200)
+    case.read(mds.SECTORS, expect=1, at=fall + mds.DRAIN_CYCLES + MERGE_BUDGET)
+    case.read(mds.EVENTS, expect=mds.RECORD)
+    for zone in zones:
+        case.read_profile(zone.number)
+    case.finish()
+
+
+# RUN 14: SECTORS BESIDE A RISE
+LATE_LEAD = 13
+LATE_HOLD = 150
+COUNT_SECTORS = 40
+COUNT_PAIRS = 60
+COUNT_OFFSETS = range(-4, 9)
+SHORT_EVERY = 8
+SHORT_GAP = 30
+
+
+def run_sector_counts(case):
+    first = Zone(0x6C, case.rng)
+    second = Zone(0x6D, case.rng)
+    case.begin(first.number)
+    case.configure([first, second])
+    case.settle()
+    rise, fall = case.sector(sector_data(case, first, 600, [(300, 12)]), first.number)
+    case.idle(200)
+    case.read(mds.SECTORS, expect=1, at=fall + mds.DRAIN_CYCLES + MERGE_BUDGET)
+    case.write(mds.EVENTS, 0x3F)
+    case.settle()
+
+    # Each sector is late and meets the load of its zone. One read of SECTORS per rise, from 4
+    # cycles before it to 8 after, returns the counts from before the sector or from after it.
+    rises = []
+    for index in range(COUNT_SECTORS):
+        offset = COUNT_OFFSETS[index % len(COUNT_OFFSETS)]
+        rise = case.now + LATE_HOLD + LATE_LEAD
+        case.read(mds.SECTORS, either=True, at=rise + offset - WAIT_LANDING, lands=rise + 2)
+        case.idle(LATE_HOLD, zone=first.number)
+        case.idle(LATE_LEAD, zone=second.number)
+        case.sector(sector_data(case, second, COUNT_PAIRS), second.number)
+        rises.append(rise)
+
+        # A short gap now and then, with its read placed the same way
+        if index % SHORT_EVERY == SHORT_EVERY - 1:
+            rise = case.now + SHORT_GAP
+            offset = COUNT_OFFSETS[(index // SHORT_EVERY) % len(COUNT_OFFSETS)]
+            case.read(mds.SECTORS, either=True, at=rise + offset - WAIT_LANDING, lands=rise + 2)
+            case.idle(SHORT_GAP)
+            case.sector(sector_data(case, second, COUNT_PAIRS), second.number)
+            rises.append(rise)
+    case.idle(200)
+    case.read(mds.SECTORS, at=case.now - 100)
+    case.read(mds.EVENTS, expect=mds.SHORT_GAP | mds.LATE_ZONE | mds.NO_PROFILE)
+    case.read(mds.MAP_STATUS, mask=0xFFF)
+    case.notes.append(('rises', (rises, fall)))
+    case.finish()
+
+
+# RUN 15: REFUSED ACCESSES ACROSS A CORE RESET
+REFUSED_RESET = 6               # core cycles
+REFUSED_LEADS = range(2, 23)
+
+
+def run_refused_reset(case):
+    zone = Zone(0x3A, case.rng)
+    case.begin(zone.number)
+    case.configure([zone])
+    case.settle()
+    rise, fall = case.sector(sector_data(case, zone, 400, [(200, 10)]), zone.number)
+    case.idle(200)
+    case.read(mds.SECTORS, expect=1, at=fall + mds.DRAIN_CYCLES + MERGE_BUDGET)
+    case.settle()
+
+    # Each refused access meets a core reset that falls a few cycles after its WAIT
+    accesses = [
+        lambda at: case.write(mds.STATUS, 0x12345678, at=at, error=True),
+        lambda at: case.read(0x0100, at=at, error=True, wait_bound=RESET_READ_WAIT),
+        lambda at: case.read(capture_address(8), at=at, error=True, wait_bound=RESET_READ_WAIT),
+        lambda at: case.write(map_address(0, 0), 0x12345678, at=at, error=True),
+    ]
+    for lead in REFUSED_LEADS:
+        for access in accesses:
+            access(case.now)
+            case.idle(lead)
+            case.core_reset(REFUSED_RESET)
+            case.idle(300)
+    case.read(mds.ID, expect=mds.ID_VALUE, at=case.now)
+    case.read(mds.STATUS, mask=0x30, expect=0)
+    case.notes.append(('resets', fall))
+    case.finish()
+
+
 RUNS = [
     ('workload', run_workload, 101,
      'three zones, an idle stretch, back-to-back sectors, throughput and latency figures'),
@@ -1691,6 +1839,15 @@ RUNS = [
      'in a drain with STATS_EN set after the fall, and STATUS, a statistics read and a '
      'statistics write early in such drains, STATUS in one with STATS_EN clear, and a statistics '
      'read in a fall cycle'),
+    ('profile_loads', run_profile_loads, 1313,
+     'profile reads while the zone changes in every cycle and loads follow each other, and with a '
+     'single zone change in a load, each with a wait bound'),
+    ('sector_counts', run_sector_counts, 1414,
+     'late sectors that meet their zone\'s load and short gaps, with SECTORS read from 4 cycles before '
+     'each rise to 8 after'),
+    ('refused_reset', run_refused_reset, 1515,
+     'a read-only write, an unmapped read, a capture read while not frozen and a map write, each '
+     'met by a core reset falling 2 to 22 cycles after its WAIT'),
 ]
 
 
@@ -1897,6 +2054,31 @@ def check_stats_follow(case, model):
         raise CaseError('stats_follow: a merge after the drained write would keep its fields')
 
 
+def check_profile_loads(case, model):
+    for begin, end in dict(case.notes)['stretches']:
+        starts = [cycle for cycle, text in model.log if begin <= cycle < end and text.startswith('load start')]
+        gaps = [later - earlier for earlier, later in zip(starts, starts[1:])]
+        if len(starts) < (end - begin) // mds.LOAD_CYCLES or max(gaps) > mds.LOAD_CYCLES + 2:
+            raise CaseError('profile_loads: loads do not follow each other from %d to %d: %s' % (begin, end, starts))
+
+
+def check_sector_counts(case, model):
+    rises, fall = dict(case.notes)['rises']
+    outcome = {sector.rise: sector for sector in model.sectors}
+    late = [rise for rise in rises if rise in outcome]
+    if len(late) != COUNT_SECTORS or any(not outcome[rise].late or outcome[rise].has_profile for rise in late):
+        raise CaseError('sector_counts: not every sector is late and without a profile')
+    if len(rises) - len(late) != COUNT_SECTORS // SHORT_EVERY:
+        raise CaseError('sector_counts: %d short-gap sectors' % (len(rises) - len(late)))
+
+
+def check_refused_reset(case, model):
+    start = dict(case.notes)['resets']
+    resets = [cycle for cycle, text in model.log if text == 'core reset' and cycle > start]
+    if len(resets) != 4 * len(REFUSED_LEADS):
+        raise CaseError('refused_reset: %d core resets, not %d' % (len(resets), 4 * len(REFUSED_LEADS)))
+
+
 SCENARIO_CHECKS = {
     'workload': check_workload,
     'defect_burst': check_defect_burst,
@@ -1908,6 +2090,9 @@ SCENARIO_CHECKS = {
     'core_reset': lambda case, model: (check_core_reset(case, model), check_reset_cut(case, model)),
     'sram_meet': check_sram_meet,
     'stats_follow': check_stats_follow,
+    'profile_loads': check_profile_loads,
+    'sector_counts': check_sector_counts,
+    'refused_reset': check_refused_reset,
 }
 
 
@@ -1962,8 +2147,8 @@ has seen the reset.
 Reads with two values between two ``GROUP`` commands (opcode 0x0A, parameter 1 and then 0) must
 all return their first value or all their second, so a profile that a core reset cuts is checked
 whole. An APB reset with bit 31 of its parameter set starts the next access in the first
-``apb_pclk`` cycle after ``apb_presetn`` rises. Statistics and profile accesses carry no wait
-bound.
+``apb_pclk`` cycle after ``apb_presetn`` rises. Statistics accesses carry no wait bound, and
+profile accesses carry one only in ``profile_loads``.
 
 One check counts ``apb_pclk`` edges instead. In ``apb_reset`` the interrupt is pending when the
 APB side is reset, and ``apb_irq`` must still be low at the third falling edge after
@@ -1981,6 +2166,32 @@ itself. Their ``WAIT`` is placed exactly: the bench's access reaches the core 9 
 and the model places the access there in all of its runs. The bench's clock phases are fixed, so
 this repeats in every run. A change to the stimulus ahead of these sectors can still move the
 read at the fall. A cycle earlier it fails, and any later it passes without testing the fall cycle.
+
+The runs ``profile_loads``, ``sector_counts`` and ``refused_reset`` are not part of the bench in
+``design.json``. Sign-off runs them as an extra bench of the same testbench, and
+``make bench-extra`` runs each of them at 0.999 ns and at 1.111 ns.
+
+In ``profile_loads`` the zone changes in every cycle, or once inside a load, so each load ends on
+a zone other than its tag and the next one could start at once. A profile access holds off that
+start and is served when the running load ends. On idle memories a profile read takes 5
+``apb_pclk`` edges. One load of 24 cycles at 1.111 ns (26.7 ns) adds at most 6, so these reads
+are given a bound of 11. A read that also waits for the load after it takes 12 edges or more.
+
+Both counts in ``SECTORS`` step in one cycle, two cycles after the rise cycle. The model steps
+them in the rise cycle, and a ``SECTORS`` read that it places within 12 cycles after a rise
+(``COUNT_SETTLE`` in the model) is given the counts from before the sector as its second value.
+In ``sector_counts`` the model places each read near a rise two cycles after the rise cycle, while
+the bench's read reaches the core from 4 cycles before the rise to 8 after it. Every such read
+must return both counts from before the sector or both from after it. Most sectors are late and
+meet the load of their zone, so both counts step, and every eighth is followed by a sector after
+a gap of 30, which only steps the dropped count.
+
+In ``refused_reset`` the register block refuses every access: a write to ``STATUS``, a read of
+the unmapped 0x0100, a read of the capture window while ``FROZEN`` is clear and a write to the
+defect map. A core reset of 6 cycles falls 2 to 22 cycles after each ``WAIT``, so it meets the
+access before the request, during it and after the acknowledge, and the answer must be an error
+in every trial. The trials lie 308 to 328 cycles apart, so the phase of ``apb_pclk`` against the
+reset moves from one trial to the next.
 
 .. list-table::
    :header-rows: 1

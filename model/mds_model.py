@@ -14,6 +14,7 @@ GAP_CYCLES = 72
 ZONE_AGE = 32
 DRAIN_CYCLES = 40
 LOAD_CYCLES = 24
+COUNT_SETTLE = 12
 MAP_DEPTH = 2048
 RING_DEPTH = 256
 PATTERN_BITS = 2
@@ -550,6 +551,7 @@ class Model:
         self.in_position = 0
         self.decision_position = None
         self.in_reset_now = True
+        self.counted = None
 
     # RUN
     def run(self, limit=200000):
@@ -609,7 +611,7 @@ class Model:
 
         # Load start
         drained = self.last_fall is None or cycle - self.last_fall >= DRAIN_CYCLES
-        if (self.load is None and not gate and drained
+        if (self.load is None and not gate and drained and not self.profile_access_waiting(cycle)
                 and (not self.valid or self.tag != zone)):
             self.start_load(cycle, zone)
 
@@ -620,6 +622,14 @@ class Model:
             self.merge(cycle, self.merge_at.pop(cycle))
 
         self.east(cycle, word['ready'])
+
+    # A profile access that has reached the core holds off the next load, so it is served when the
+    # running load ends, however often the zone changes.
+    def profile_access_waiting(self, cycle):
+        if self.apb_index >= len(self.commands) or cycle < self.apb_earliest:
+            return False
+        command = self.commands[self.apb_index]
+        return command.op in (OP_READ, OP_WRITE) and PROFILE_BASE <= command.address & 0xFFFC < 0x3800
 
     def start_load(self, cycle, zone):
         profile = 0
@@ -641,6 +651,7 @@ class Model:
     # SECTORS
     def rise(self, cycle, zone):
         self.sector_open = True
+        self.counted = (cycle, (self.dropped << 16) | self.processed)
         gap_met = self.last_fall is None or cycle - self.last_fall >= GAP_CYCLES
         has_profile = self.valid and self.load is None and self.tag == zone
         if self.load is not None:
@@ -884,6 +895,14 @@ class Model:
     def stats_busy(self, cycle):
         return self.stats_busy_from is not None and self.stats_busy_from <= cycle < self.stats_busy_until
 
+    # Both counts in SECTORS step a few cycles after the rise cycle in the RTL, and an access can
+    # reach the core a cycle or two either side of where it is placed. A read within COUNT_SETTLE
+    # cycles after a rise may therefore return the counts from before the sector.
+    def counts_before(self, cycle):
+        if self.counted is not None and cycle - self.counted[0] < COUNT_SETTLE:
+            return self.counted[1]
+        return None
+
     # Error is None when it depends on unknown capture state
     def read(self, cycle, address):
         address &= 0xFFFC
@@ -1072,6 +1091,8 @@ class Model:
                 else:
                     error, value, known = self.read(cycle, address)
                     alternative = self.uncertain.get(address & 0xFFFC)
+                    if address & 0xFFFC == SECTORS and alternative is None:
+                        alternative = self.counts_before(cycle)
                     self.responses[index] = Response(cycle, error, value, known, alternative)
                 self.apb_earliest = cycle + self.apb_spacing
             elif command.op == OP_LATENCY:

@@ -455,3 +455,58 @@ def test_recorded_sector_needs_a_known_variance_row():
     case.finish()
     with pytest.raises(mds.ModelError):
         case.build()
+
+
+# PROFILE ACCESS AND LOADS
+def test_profile_read_is_served_when_the_running_load_ends():
+    case = gen.Case('probe', 1)
+    zones = [gen.Zone(number, case.rng) for number in gen.CYCLING_ZONES]
+    case.begin(zones[0].number)
+    case.configure(zones)
+    case.settle()
+    begin = case.now
+    index = case.read(gen.profile_address(zones[1].number, 0, 0), at=begin + 100, exact=True)
+    for _ in range(400):
+        case.idle(1, zone=gen.next_zone(case))
+    case.finish()
+    model = case.simulate(**gen.VARIANTS[0])
+    served = model.responses[index].cycle
+    arrived = begin + 100 + gen.WAIT_LANDING
+    assert arrived <= served <= arrived + mds.LOAD_CYCLES
+    assert model.responses[index].value == zones[1].profile() & 0xFFFFFFFF
+    ends = [cycle for cycle, text in model.log if text.startswith('load end')]
+    starts = [cycle for cycle, text in model.log if begin <= cycle < begin + 400 and text.startswith('load start')]
+    gaps = [later - earlier for earlier, later in zip(starts, starts[1:])]
+    assert served in ends and served not in starts
+    assert len([gap for gap in gaps if gap != mds.LOAD_CYCLES]) == 1
+
+
+# SECTOR COUNTS
+def counted_case(offset, either):
+    case = gen.Case('probe', 1)
+    zone = gen.Zone(0x10, case.rng)
+    case.begin(zone.number)
+    case.configure([zone])
+    case.settle()
+    rise = case.now + 100
+    index = case.read(mds.SECTORS, either=either, at=rise - gen.WAIT_LANDING, lands=rise + offset)
+    case.idle(100)
+    case.sector(gen.sector_data(case, zone, 300), zone.number)
+    case.finish()
+    return case, index
+
+
+def test_sectors_read_near_a_rise_gives_the_counts_before_and_after():
+    case, index = counted_case(2, True)
+    case.build()
+    assert case.commands[index].flags & mds.FLAG_EITHER
+    assert (case.commands[index].data, case.commands[index].param) == (1, 0)
+    case, index = counted_case(2, False)
+    with pytest.raises(gen.CaseError):
+        case.build()
+
+
+def test_sectors_read_after_the_settle_time_gives_one_value():
+    case, index = counted_case(mds.COUNT_SETTLE, False)
+    case.build()
+    assert not case.commands[index].flags & mds.FLAG_EITHER and case.commands[index].data == 1

@@ -76,3 +76,10 @@ reason = "held while the acknowledge is high, and read by the APB side only afte
 what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the interface ignores APB4 protection and the byte offset within a word"
+
+# BENCHES
+# Cases for the mends of 281b8f4, in the locked testbench
+[[extra_bench]]
+top = "edenton_mds_tb"
+files = ["tb/edenton_mds_tb.sv"]
+plusargs = ["+test=profile_loads", "+test=sector_counts", "+test=refused_reset"]
