@@ -211,7 +211,7 @@ The east port sends each waiting record once, as a valid/ready transfer. ``rec_v
 Capture
 -------
 
-The two capture memories (``u_capture0`` and ``u_capture1``) are two rings of 256 words of 64 bits. One ring records and the other holds the latest completed event for APB. Writing 1 to ``CAPTURE_CTRL.ARM`` clears the write pointer, ``FROZEN`` and any event waiting under ``HOLD``, and sets ``ARMED``. While armed, the recording ring takes one word in every active cycle, at the write pointer, which then advances modulo 256. A cycle is active when the input register holds a pair of a processed sector or the decision register holds a valid decision.
+The two capture memories (``u_capture0`` and ``u_capture1``) are two rings of 256 words of 64 bits. One ring records and the other holds the latest completed event for APB. Writing 1 to ``CAPTURE_CTRL.ARM`` clears the write pointer, ``FROZEN`` and any event waiting under ``HOLD``, stops a post-trigger count that is running, and sets ``ARMED``. While armed, the recording ring takes one word in every active cycle, at the write pointer, which then advances modulo 256. A cycle is active when the input register holds a pair of a processed sector or the decision register holds a valid decision.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,7 @@ Resets
    * - ``core_rst_n`` low
      - Every core register returns to its reset value, the map is empty, the capture is neither armed nor frozen and ``HOLD`` is 0, the profile is not valid, the profile stage is empty, ``rec_valid`` is low and samples are ignored. Memory contents are kept, and either capture ring may record first afterwards. APB transfers complete at once with ``apb_pslverr``, including one that was waiting for the core. A merge, or an APB write answered with ``apb_pslverr``, that the reset cuts has either taken effect or not.
    * - ``core_rst_n`` rises
-     - The core registers are reset for the last time at the second ``core_clk`` edge after the rise, so a 4-cycle pulse resets them at exactly 4 edges. A sector begins only after ``smp_gate`` has been seen low. The gap rule counts as met, and the zone counts as changed in the first cycle after reset, so a sector that rises within 32 cycles of the reset's end is late. The core tells the APB side of its reset from the cycle after the reset starts until 8 cycles after it ends, so that even a 4-cycle reset, which is shorter than an ``apb_pclk`` period, is always seen there. The APB side therefore sees the end of the reset within 5 ``apb_pclk`` cycles, and an access started before that completes with ``apb_pslverr``. Later accesses complete normally.
+     - The core registers are reset for the last time at the second ``core_clk`` edge after the rise, so a 4-cycle pulse resets them at exactly 4 edges. A sector begins only after ``smp_gate`` has been seen low. The gap rule counts as met, and the zone counts as changed in the first cycle after reset, so a sector that rises within 32 cycles of the reset's end is late. The core tells the APB side of its reset from the cycle after the reset starts until 8 cycles after it ends, so that even a 4-cycle reset is seen there at any ``apb_pclk`` period that the port table allows. The APB side therefore sees the end of the reset within 5 ``apb_pclk`` cycles, and an access started before that completes with ``apb_pslverr``. Later accesses complete normally.
    * - ``apb_presetn`` falls
      - The reset passes its synchronizer at the next two ``apb_pclk`` edges, and the APB registers are reset at the third. Until then the APB side runs on, so a transfer in its access phase can still complete.
    * - ``apb_presetn`` low
