@@ -269,8 +269,9 @@ check-idle-case: $(BUILD)/synth.v
 	sed -f tests/cases/checks/idle_ungated.sed $(BUILD)/synth.v > build/checks/synth_ungated.v
 	! scripts/idle_power build/checks/synth_ungated.v build/checks/idle_power_ungated
 
-# About a minute, on a built hand-off folder: the plain OpenSTA check must fail when the port
-# delays of the stand-alone SDC count from the ideal clock instead of the reference register.
+# About two minutes, on a built hand-off folder: the plain OpenSTA check must fail when the port
+# delays of the stand-alone SDC count from the ideal clock instead of the reference register, and
+# when the shift SDC holds scan_en at the port, which leaves the registers behind clock gates untimed.
 HANDOFF_CASE := build/checks/handoff_case
 check-handoff-case:
 	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)/sdc
@@ -281,6 +282,12 @@ check-handoff-case:
 	  sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(HANDOFF_CASE)/sta.log 2>&1
 	grep "^handoff_sta:" $(HANDOFF_CASE)/sta.log
 	grep -q "^handoff_sta: FAIL" $(HANDOFF_CASE)/sta.log
+	sed -f tests/cases/checks/handoff_port_scan_en.sed $(HANDOFF)/sdc/shift_slow.sdc > $(HANDOFF_CASE)/sdc/shift_slow.sdc
+	grep -q "get_ports scan_en\]$$" $(HANDOFF_CASE)/sdc/shift_slow.sdc
+	HANDOFF_DIR=$(HANDOFF_CASE) HANDOFF_MODE=shift HANDOFF_EXPECT=$(HANDOFF_SDC)/shift_slow_write.slack.rpt \
+	  sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(HANDOFF_CASE)/sta_shift.log 2>&1
+	grep "^handoff_sta:" $(HANDOFF_CASE)/sta_shift.log
+	grep -q "^handoff_sta: FAIL, shift leaves [1-9][0-9]* endpoints unconstrained" $(HANDOFF_CASE)/sta_shift.log
 
 # SIGN-OFF
 # Everything from the checkout to GDS and views, then the sign-off command with our own checks

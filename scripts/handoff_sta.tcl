@@ -28,12 +28,26 @@ with_output_to_variable figures {
   report_tns -min -digits 3
 }
 set figures [lsearch -all -inline -not -regexp [split [string trim $figures] \n] {^\[(WARNING|INFO)}]
+
+# UNTIMED ENDPOINTS
+# Every register must be timed in both modes, those behind clock gates too.
+with_output_to_variable untimed {
+  check_setup -unconstrained_endpoints
+}
+set untimed [string trim $untimed]
+if {$untimed eq ""} {
+  set untimed_count 0
+} elseif {![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $untimed -> untimed_count]} {
+  set untimed_count "unread ($untimed)"
+}
 set handle [open $expected]
 set project [lrange [split [read $handle] \n] 0 3]
 close $handle
-puts "handoff_sta: $mode SS [join $figures {, }]"
+puts "handoff_sta: $mode SS [join $figures {, }], $untimed_count unconstrained endpoints"
 if {[namespace exists ::clock_arrival]} {
   puts "handoff_sta: FAIL, $mode loaded the sign-off helper"
+} elseif {$untimed_count ne "0"} {
+  puts "handoff_sta: FAIL, $mode leaves $untimed_count endpoints unconstrained"
 } elseif {$figures ne $project} {
   puts "handoff_sta: FAIL, $mode gives [join $figures {, }] against the project's [join $project {, }]"
 } else {
