@@ -1,8 +1,38 @@
+# PORT REGISTERS
+# Registers on paths from or to a functional port, scan ports aside.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1000 \
+      -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return $registers
+}
+
+# LEAF SPLIT
 # A leaf net of the tree whose sinks lie far apart can break the clock slew limit. The sinks
 # farther from its driver get a BUFx12 of their own at their centre. SRAM clock pins are left to
-# their own delay buffers.
+# their own delay buffers. Port registers stay on the leaf, because sign-off holds their clock
+# arrival to 50 ps of their mean and the split buffer adds about 30 ps, which put five input
+# registers 52.3 ps late at SS in the first run with the port mends.
 proc split_clock_leaves {limit prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ports [port_registers]
   set leaf_nets [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -19,10 +49,16 @@ proc split_clock_leaves {limit prefix} {
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
     set sinks {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
     }
     set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    if {[llength $far] == 0} {
+      continue
+    }
     set loads {}
     set sum_x 0.0
     set sum_y 0.0
