@@ -276,3 +276,23 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 67,324 synthesized, 69,954 placed
      - ``speed_grade.rst``
+   * - first layout of release 2.1's mends, empty build folder at 281b8f4, sign-off at cde64ae (no layout input changed between them)
+     - 281b8f4, cde64ae
+     - sign-off: SIGNOFF FAIL on port skew at SS (52.3 ps, 5 of 238 port registers over 50 ps) and on the record, every own check passed
+     - +10.1 (SS), +157.1 (TT), +204.6 (FF)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 65,990 synthesized, 68,645 placed
+     - ``port_mends.rst``
+   * - release run of release 2.1, clean clone, empty build folder, ``SIGNOFF_ARGS=--record``
+     - edc8462
+     - sign-off and our own checks: SIGNOFF OPEN on the locked ``stats_follow`` case, every other check passed; rule report FAIL on 15 trunk shapes off M6 and M7
+     - +14.7 (SS), +155.2 (TT), +202.2 (FF)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 65,990 synthesized, 68,647 placed
+     - ``port_mends.rst``

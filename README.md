@@ -1,20 +1,23 @@
 # Edenton-MDS
 
-Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes two equalized 6-bit samples per core clock cycle, runs a data-dependent noise-predictive Viterbi detector on them (8-state radix-4, pattern-conditioned whitening, branch metrics scaled by each pattern's inverse and log variance), accumulates per-pattern residual variance and lag-1 and lag-2 covariance against its final decisions, flags windows whose error energy exceeds a programmed multiple of the adapted variance, and sends a record of each east to the media manager. APB4 registers on the south edge control it. It is one flat block, `edenton_mds`, on ASAP7 with ten SRAMs. Release 2.0 is the 1 GHz speed grade for a 2.0 GS/s read channel, and releases 1.0 and 1.1 run at 900 MHz.
+Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes two equalized 6-bit samples per core clock cycle, runs a data-dependent noise-predictive Viterbi detector on them (8-state radix-4, pattern-conditioned whitening, branch metrics scaled by each pattern's inverse and log variance), accumulates per-pattern residual variance and lag-1 and lag-2 covariance against its final decisions, flags windows whose error energy exceeds a programmed multiple of the adapted variance, and sends a record of each east to the media manager. APB4 registers on the south edge control it. It is one flat block, `edenton_mds`, on ASAP7 with ten SRAMs. Releases 2.0 and 2.1 are the 1 GHz speed grade for a 2.0 GS/s read channel, and releases 1.0 and 1.1 run at 900 MHz.
 
-![Routed design of release 2.0, signal and clock wires over the ten SRAMs](runs/speed_route.jpg)
+![Routed design of release 2.1, signal and clock wires over the ten SRAMs](runs/mends_route.jpg)
 
-The picture is release 2.0's final database from its third release run (62650cc). Release 1.0's from its fifth release run is `runs/route.jpg`, with its trunk in `runs/trunk.jpg` and its congestion map in `runs/congestion.jpg`, and release 1.1's ECO cells are in `runs/eco_cells.jpg`.
+The picture is release 2.1's final database from its release run (edc8462). Release 2.0's from its third release run is `runs/speed_route.jpg`. Release 1.0's from its fifth release run is `runs/route.jpg`, with its trunk in `runs/trunk.jpg` and its congestion map in `runs/congestion.jpg`, and release 1.1's ECO cells are in `runs/eco_cells.jpg`.
 
 | Release | Commit | Build and sign-off | Contents | Status |
 |---|---|---|---|---|
 | 1.0 | 5776233 | `make signoff THREADS=8`, then `make handoff` | the block as frozen, 900 MHz | **signed off**: fifth release run (5776233), and again in the sixth (f42951f) and the seventh (2d6dae3) |
 | 1.1 | f42951f | `make signoff THREADS=8` (release 1.0, then the ECO on it), then `make handoff-eco` | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f), and again in the seventh (2d6dae3) |
 | 2.0 | 62650cc (sources), later commits records | `make signoff THREADS=8`, then `make handoff` | the 1 GHz speed grade in release 1.1's slot: release 1.1's patches merged into the sources, the register block's decode and the port paths reworked for 1.000 ns, two ECO rounds, the same outline, pins and supply straps (`runs/speed_grade.rst`) | **not signed off**: SIGNOFF OPEN in the third release run (62650cc); the locked bench case `stats_follow` overruns its schedule at 0.999 ns |
+| 2.1 | edc8462 (sources), later commits records | `make signoff THREADS=8`, then `make handoff` | release 2.0 with three port faults mended in the RTL (a profile access behind back-to-back loads, `SECTORS` halves apart, a refused access answered OKAY across a core reset), a shift SDC that times every chain link, and port registers kept on their clock leaf; laid out anew in the same outline, pins and supply straps (`runs/port_mends.rst`) | **not signed off**: SIGNOFF OPEN in its release run (edc8462), on the same locked case; our rule report fails on 15 trunk shapes off M6 and M7 |
 
-Release 2.0 is not signed off. Its third release run gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +34.8 ps of setup slack at SS and the port registers 36.2 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. The same RTL passes all twelve locked cases at 1.111 ns, where `signoff/edenton_mds_1ghz_bench1111.toml` gives line and branch coverage of 99.6% and 98.2% and catches 28 of 30 and 19 of 20 mutants (CI replica of 62650cc). With this bench the grade cannot reach SIGNOFF PASS. The third run was a clean clone of 62650cc given the second run's build folder up to the routed database, so it is not one run of one commit from an empty build folder. Every one of our own checks passed on its database: idle-to-full-load power 8.2% at SS with the workload at 0.999 ns, 13 SLVT cells, 9 of 9 scan chains shifting, the four-state check, and the rule report, which found no shape on the reserved tracks, no trunk shape off M6 and M7 and no padding miss. Gate simulation of both netlists passed all twelve cases at 1.111 ns in the same run. The second release run (ee4d8fe), clean from an empty build folder, failed sign-off only on two pins over the slew limit behind a scan output buffer, which the ECO rounds of 62650cc fixed (`runs/speed_grade.rst`).
+Release 2.1 is not signed off. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of edc8462 with an empty build folder (the release run of `runs/port_mends.rst`) gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +14.7 ps of setup slack at SS and the port registers 28.2 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. With this bench the grade cannot reach SIGNOFF PASS. At 1.111 ns, `signoff/edenton_mds_1ghz_bench1111.toml` passed bench, coverage (99.6% of lines, 98.25% of branches), mutants (28 of 30, 19 of 20) and gate simulation of both netlists in the same run. The three cases of the mends pass at 0.999 and 1.111 ns (`make bench-extra` in CI, and sign-off's extra bench in coverage and mutants at 1.111 ns), and each failed on release 2.0's RTL. Our own checks passed but one: idle-to-full-load power 8.4% at SS, 24 SLVT cells, 9 of 9 scan chains shifting and the four-state check passed, and the rule report found no shape on the reserved tracks and no padding miss, but 15 shapes (8.53 um) of two core clock trunk nets off M6 and M7, which detailed routing rerouted near their pins after the trunk stage had left them clean. `make signoff` therefore ended with exit status 2. `make handoff` then built the release 2.1 folder in the same clone (see the integration notes).
 
-The third run meets 1.000 ns at every corner, so the grade's period holds and no slower period is given. Weaknesses of release 2.0 that stay: the worst setup path at SS is the add-compare-select loop (+34.8 ps at `u_acs.metric[56]`), which got no placement group or restructured compare; the ECO rounds judge their own new buffers on estimated wires until the next extraction; the SRAM timing and power rest on typical-only views and the 4.5 mW estimate; and the three mutant survivors at 1.111 ns get no better test while the bench is locked. `make handoff` then built the release 2.0 folder (35 files) in the same clone, with the abstract LEF check and the plain OpenSTA check passing (+34.8 ps setup at SS, the sign-off figure), and its README states the OPEN verdict.
+The release run meets 1.000 ns at every corner, so the grade's period holds. Weaknesses of release 2.1 that stay: the 15 trunk shapes off M6 and M7, since nothing keeps the detailed router from rerouting trunk wires; the worst setup path at SS is the add-compare-select loop (+14.7 ps, `u_acs.metric[50]` to `u_acs.metric[11]`), which got no placement group or restructured compare; the ECO rounds judge their own new buffers on estimated wires until the next extraction; the SRAM timing and power rest on typical-only views and the 4.5 mW estimate; and the three mutant survivors at 1.111 ns get no better test while the bench is locked. An earlier run of the mended sources (layout at 281b8f4, sign-off at cde64ae) failed port skew at SS (52.3 ps against 50) on five input registers behind the tree stage's leaf-split buffers, which edc8462 keeps off those buffers.
+
+Release 2.0 (62650cc) was not signed off either. Its third release run gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, with +34.8 ps of setup slack at SS and every own check passing, but it was a clean clone given the second run's build folder up to the routed database, not one run of one commit from an empty build folder (`runs/speed_grade.rst`).
 
 ## Releases 1.0 and 1.1
 
@@ -32,32 +35,32 @@ The commits from 9059c2c on name themselves release 1.0, and the block counts as
 
 The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
-The table gives the sixth release run (f42951f) for releases 1.0 and 1.1, from their sign-off reports and our own checks on each final database, and the third release run of release 2.0 (62650cc). Release 1.0's figures there equal the fifth release run's.
+The table gives the sixth release run (f42951f) for releases 1.0 and 1.1, from their sign-off reports and our own checks on each final database, the third release run of release 2.0 (62650cc) and the release run of release 2.1 (edc8462). Release 1.0's figures there equal the fifth release run's.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Check |
-|---|---|---|---|---|---|
-| Throughput | at least 2 samples a cycle | 2.00 | 2.00 | 2.00 (bench at 0.999 ns) | `signoff` bench, `workload` |
-| Sample-to-decision latency | at most 33 cycles | 31 | 31 | 31 | `signoff` bench, `workload` |
-| Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | 93% (28 of 30), 95% (19 of 20), bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | `signoff` mutants |
-| Line and branch coverage | 90% each | 99.6%, 98.2% | 99.4%, 98.0% | 99.6%, 98.2%, bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | `signoff` coverage |
-| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | 65,559 synthesized, 67,931 placed | 67,324 synthesized, 69,954 placed | `signoff` size, placement |
-| Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 | 37,082.8 um2 | 37,082.8 um2 | `signoff` goals |
-| Utilization, placed | start at 52% | 54.5% | 54.5% | 55.1% | `signoff` placement |
-| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | +15.3 ps / +175.5 ps / +248.9 ps | +34.8 ps / +147.2 ps / +202.0 ps at 1.000 ns | `signoff` slack |
-| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | +10.1 ps / +16.8 ps / +10.1 ps | +16.4 ps / +17.1 ps / +10.1 ps | `signoff` slack |
-| Setup / hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | +7425.0 ps / +10.1 ps | +7497.8 ps / +16.4 ps | `signoff` slack |
-| Clock-pin slew at TT; skew, insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | 54.6 ps; 101 ps, 268 ps | 50.1 ps; 88 ps, 266 ps | `signoff` clocks |
-| Static IR drop, 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | 2.26% (15.8 mV) | 2.52% (17.7 mV) at 4.5 mW per SRAM | `signoff` ir |
-| Router and DRC markers | 0 | 0, 0 (40,850 in stock classes) | 0, 0 (40,928 in stock classes) | 0, 0 (41,433 in stock classes) | `signoff` routing, drc |
-| Power, workload at TT | reported | 76.4 mW (65.5 mW SRAM estimate) | 76.4 mW (65.5 mW SRAM estimate) | 85.6 mW (73.2 mW SRAM estimate) | `signoff` power |
-| Reserved M6 and M7 tracks | 0 shapes on 1,545 tracks | 0 signal shapes | 0 signal shapes | 0 shapes | `scripts/rule_report.py` |
-| Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `scripts/rule_report.py` |
-| Padding, cells with five or more signal pins | 0 misses | 0 sides short | 0 sides short | 0 sides short | `scripts/rule_report.py` |
-| SLVT cells | at most 32% | 16 cells | 19 cells | 13 cells | `scripts/vt_mix.py` |
-| Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | 8.2% (workload at 0.999 ns) | `scripts/idle_power` |
-| Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | `scripts/scan_shift` |
-| No control output unknown after reset | 0 | PASS | PASS | PASS | `scripts/xcheck` |
-| ECO size against release 1.0 | goals of the ECO configuration | | 168 cells added, 133 removed, 0 resized, 0 moved, 588 nets rerouted | not applicable | `signoff` frozen |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Check |
+|---|---|---|---|---|---|---|
+| Throughput | at least 2 samples a cycle | 2.00 | 2.00 | 2.00 (bench at 0.999 ns) | 2.00 (bench at 0.999 ns) | `signoff` bench, `workload` |
+| Sample-to-decision latency | at most 33 cycles | 31 | 31 | 31 | 31 | `signoff` bench, `workload` |
+| Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | 93% (28 of 30), 95% (19 of 20), bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | 93% (28 of 30), 95% (19 of 20), bench and extra bench at 1.111 ns (release run); open at 0.999 ns | `signoff` mutants |
+| Line and branch coverage | 90% each | 99.6%, 98.2% | 99.4%, 98.0% | 99.6%, 98.2%, bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | 99.6%, 98.25%, bench and extra bench at 1.111 ns (release run); open at 0.999 ns | `signoff` coverage |
+| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | 65,559 synthesized, 67,931 placed | 67,324 synthesized, 69,954 placed | 65,990 synthesized, 68,647 placed | `signoff` size, placement |
+| Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 | 37,082.8 um2 | 37,082.8 um2 | 37,082.8 um2 | `signoff` goals |
+| Utilization, placed | start at 52% | 54.5% | 54.5% | 55.1% | 54.8% | `signoff` placement |
+| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | +15.3 ps / +175.5 ps / +248.9 ps | +34.8 ps / +147.2 ps / +202.0 ps at 1.000 ns | +14.7 ps / +155.2 ps / +202.2 ps at 1.000 ns | `signoff` slack |
+| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | +10.1 ps / +16.8 ps / +10.1 ps | +16.4 ps / +17.1 ps / +10.1 ps | +15.2 ps / +17.0 ps / +10.1 ps | `signoff` slack |
+| Setup / hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | +7425.0 ps / +10.1 ps | +7497.8 ps / +16.4 ps | +7448.3 ps / +15.2 ps, gated registers timed | `signoff` slack |
+| Clock-pin slew at TT; skew, insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | 54.6 ps; 101 ps, 268 ps | 50.1 ps; 88 ps, 266 ps | 54.6 ps; 73 ps, 268 ps | `signoff` clocks |
+| Static IR drop, 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | 2.26% (15.8 mV) | 2.52% (17.7 mV) at 4.5 mW per SRAM | 2.52% (17.7 mV) at 4.5 mW per SRAM | `signoff` ir |
+| Router and DRC markers | 0 | 0, 0 (40,850 in stock classes) | 0, 0 (40,928 in stock classes) | 0, 0 (41,433 in stock classes) | 0, 0 (40,731 in stock classes) | `signoff` routing, drc |
+| Power, workload at TT | reported | 76.4 mW (65.5 mW SRAM estimate) | 76.4 mW (65.5 mW SRAM estimate) | 85.6 mW (73.2 mW SRAM estimate) | 85.5 mW (73.2 mW SRAM estimate) | `signoff` power |
+| Reserved M6 and M7 tracks | 0 shapes on 1,545 tracks | 0 signal shapes | 0 signal shapes | 0 shapes | 0 shapes | `scripts/rule_report.py` |
+| Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | **15 shapes (8.53 um) on 2 nets, FAIL** | `scripts/rule_report.py` |
+| Padding, cells with five or more signal pins | 0 misses | 0 sides short | 0 sides short | 0 sides short | 0 sides short | `scripts/rule_report.py` |
+| SLVT cells | at most 32% | 16 cells | 19 cells | 13 cells | 24 cells | `scripts/vt_mix.py` |
+| Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | 8.2% (workload at 0.999 ns) | 8.4% (workload at 0.999 ns) | `scripts/idle_power` |
+| Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | `scripts/scan_shift` |
+| No control output unknown after reset | 0 | PASS | PASS | PASS | PASS | `scripts/xcheck` |
+| ECO size against release 1.0 | goals of the ECO configuration | | 168 cells added, 133 removed, 0 resized, 0 moved, 588 nets rerouted | not applicable | not applicable | `signoff` frozen |
 
 Closed since the third routed run: the APB access path into the statistics SRAMs (registered beside them, +5 to +31 ps of setup at SS in the release runs, with one ECO round), clock-pin slew (leaves split in the tree stage), the clock trunk on M6 and M7 only, the short core reset that the APB side could miss, the trunk width (double spacing at the layers' own width, now the specification's wording), the reserved-track count at the die edge, the abstract LEF with every reserved track open, the stand-alone SDC and `make handoff`.
 
@@ -80,6 +83,9 @@ The RTL was frozen at commit 5c17af2 (`PATTERN_BITS` = 2). The outline follows f
 | Release 2.0: the statistics SRAMs take the merge's write row under the registered write enable | timing report: release 1.1 routed at SS had the `u_stats1` and `u_stats2` pins at +53.9 and +51.7 ps from `u_statistics.merging` through `stats_ce` (60 loads, 120 um), -57.1 and -59.3 ps at 1.000 ns |
 | Release 2.0: `smp_gate` and `rec_ready` only select between registered values before the first register | timing report: `smp_gate` into `u_input.processed_count` and `rec_ready` into `u_map_ctrl.sent_count` and `waiting` placed at 1.000 ns at -64.5, -23.8 and -29.5 ps through 13 to 17 cells; review S1 |
 | Release 2.0: the CSR branch that started a statistics write over after a merge took its write cycle is removed | coverage of release 1.1: no input reaches it since `STATS_BUSY` rises at every recorded fall; the assertion `stats_write_alone` guards the reason |
+| Release 2.1: a profile access holds off a pending load from the cycle it waits, so it is served when the running load ends; the assertion `load_wait_bound` holds a load's wait to 4 cycles | bench case `profile_loads` on release 2.0's RTL: a read of 0x2288 waited 131 `apb_pclk` cycles while the zone changed every cycle, against at most 11 |
+| Release 2.1: both halves of `SECTORS` and the events `SHORT_GAP`, `LATE_ZONE` and `NO_PROFILE` change two cycles after the rise cycle | bench case `sector_counts` on release 2.0's RTL: a read near a rise returned 0x00030005, the processed count stepped ahead of the dropped count |
+| Release 2.1: `u_csr.ack_err` has no reset, as `ack_rdata` | bench case `refused_reset` on release 2.0's RTL: a write to `STATUS` met by a core reset completed with `apb_pslverr` low |
 
 After these changes synthesis gives 65,409 cells (7,377 um2) in the release run, so the frozen core starts at 51.7%.
 
@@ -94,7 +100,8 @@ After these changes synthesis gives 65,409 cells (7,377 um2) in the release run,
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys synthesis and the OpenROAD stages, with OpenDB scripts for floorplan, macros, pins, product rules, scan and the ECO round |
 | `scripts/` | our own target checks (floorplan with release 1.1's pin table, product rules, Vt mix, clock report, idle power, scan shift, four-state check, abstract LEF), the hand-off folder, and reports of the worst paths, of every endpoint under a slack bound and of the trunk's detours |
-| `signoff/` | the sign-off configuration of release 2.0, its function checks with the bench at 1.111 ns, the locked limits of both grades and the pending list |
+| `signoff/` | the sign-off configuration of the 1 GHz grade, its function checks with the bench at 1.111 ns, release 1.1's two ECO configurations, the locked limits of both grades and the pending list |
+| `eco/` | release 1.1's ECO stages and patches, outside the build and CI (see below) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table, run records, pictures and report excerpts |
 
@@ -108,8 +115,8 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
     make ci
 
-It runs the model's tests, `signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, and `make bench-slow`, which runs design, bench, coverage and mutants of `signoff/edenton_mds_1ghz_bench1111.toml`.
+It runs the model's tests, `signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, `make bench-slow`, which runs design, bench, coverage and mutants of `signoff/edenton_mds_1ghz_bench1111.toml`, and `make bench-extra`, which runs the three cases of release 2.1's mends (`profile_loads`, `sector_counts`, `refused_reset`) in the locked testbench at 0.999 and 1.111 ns. Sign-off runs the same three cases as its extra bench, which counts for coverage and mutants but not for the bench check.
 
 `make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off of `signoff/edenton_mds_1ghz.toml`, the function checks with the bench at 1.111 ns, and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses stand in `signoff/pending` with their figures and causes. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
 
-Releases 1.0 and 1.1 are built from their own commits with the commands in the release table. Release 1.1's ECO stages (cone copy, incremental placement and routing, repair) stay at f42951f and are not on main, since they address release 1.0's cells by name and no run has applied them to release 2.0.
+Releases 1.0 and 1.1 are built from their own commits with the commands in the release table. Release 1.1's ECO stages (cone copy, incremental placement and routing, repair), its bench and RTL patches and its two ECO configurations (`eco/`, `signoff/edenton_mds_eco.toml`, `signoff/edenton_mds_eco_before.toml`) stay in the tree as they were at 2d6dae3, but the Makefile and CI no longer include them. They address release 1.0's cells by name, and they run at f42951f, whose Makefile includes them (2d6dae3 adds the picture script `eco/image.tcl`).
