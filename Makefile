@@ -258,6 +258,10 @@ check-cases:
 	$(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/clean.odb
 	for case in bad_tracks bad_trunk bad_padding; do \
 	  ! $(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/$$case.odb || exit 1; done
+	$(ODB_SCRIPT) scripts/route_check.py $(foreach db,clean clean clean,build/checks/databases/$(db).odb)
+	! $(ODB_SCRIPT) scripts/route_check.py $(foreach db,clean clean bad_trunk,build/checks/databases/$(db).odb)
+	! $(ODB_SCRIPT) scripts/route_check.py $(foreach db,clean moved_leaf clean,build/checks/databases/$(db).odb)
+	! $(ODB_SCRIPT) scripts/route_check.py $(foreach db,unrouted unrouted unrouted,build/checks/databases/$(db).odb)
 	! CHECK_DB=build/checks/databases/no_clock_tree.odb CHECK_MODE=func CHECK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl
 	scripts/scan_shift tests/cases/checks/scan_small.v
 	! scripts/scan_shift tests/cases/checks/scan_broken.v

@@ -16,7 +16,7 @@ $(BUILD)/stamp/11_grt: $(BUILD)/stamp/10_cts FORCE
 $(BUILD)/stamp/11_trunk: $(BUILD)/stamp/11_grt FORCE
 	@$(STAMP) $@ $< flow/trunk.py
 $(BUILD)/stamp/12_route: $(BUILD)/stamp/11_trunk FORCE
-	@$(STAMP) $@ $< flow/drt.tcl
+	@$(STAMP) $@ $< flow/drt.py flow/route_hold.py flow/drt.tcl
 $(BUILD)/stamp/13_final: $(BUILD)/stamp/12_route FORCE
 	@$(STAMP) $@ $< flow/finish.tcl
 
@@ -36,8 +36,9 @@ $(BUILD)/11_trunk.odb: $(BUILD)/stamp/11_trunk | $(BUILD)/11_grt.odb
 	@grep "^trunk:" $(LOGS)/11_trunk.log
 
 $(BUILD)/12_route.odb: $(BUILD)/stamp/12_route | $(BUILD)/11_trunk.odb
-	FLOW_SDC=constraints/func.sdc $(OPENROAD) -log $(LOGS)/12_route.log flow/drt.tcl > /dev/null
-	@grep "^drt:" $(LOGS)/12_route.log
+	$(ODB_SCRIPT) flow/drt.py > $(LOGS)/12_route.log 2>&1 || (tail $(LOGS)/12_route.log; false)
+	$(OPENROAD) -log $(LOGS)/12_route_report.log flow/drt.tcl > /dev/null
+	@grep -h "^drt:" $(LOGS)/12_route.log $(LOGS)/12_route_report.log
 
 $(BUILD)/13_final.odb: $(BUILD)/stamp/13_final | $(BUILD)/12_route.odb
 	$(OPENROAD) -log $(LOGS)/13_final.log flow/finish.tcl > /dev/null

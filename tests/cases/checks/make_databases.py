@@ -108,16 +108,18 @@ def build(name, fault=None):
     route(trunk, centre(root.findITerm("Y").getBBox()), True, centre(leaf.findITerm("A").getBBox()),
           "M3" if fault == "trunk" else "M6")
 
-    # The leaf net may use any layer.
-    encoder = odb.dbWireEncoder()
-    encoder.begin(odb.dbWire_create(leaf_net))
-    encoder.newPath(layer("M2"), "ROUTED")
-    start = centre(leaf.findITerm("Y").getBBox())
-    end = centre(flop.findITerm("CLK").getBBox())
-    encoder.addPoint(*start)
-    encoder.addPoint(end[0], start[1])
-    encoder.addPoint(*end)
-    encoder.end()
+    # The leaf net may use any layer. It bends at the flop's row, or for the moved case at the
+    # leaf buffer's column, and the unrouted case leaves it without a wire.
+    if fault != "unrouted":
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire_create(leaf_net))
+        encoder.newPath(layer("M2"), "ROUTED")
+        start = centre(leaf.findITerm("Y").getBBox())
+        end = centre(flop.findITerm("CLK").getBBox())
+        encoder.addPoint(*start)
+        encoder.addPoint(*((start[0], end[1]) if fault == "moved_leaf" else (end[0], start[1])))
+        encoder.addPoint(*end)
+        encoder.end()
 
     if fault == "tracks":
         stray = odb.dbNet_create(block, "stray")
@@ -134,10 +136,13 @@ def build(name, fault=None):
 
 
 # CASES
-# One database keeps all three rules, each of the next three breaks one, and the last has no clock
-# tree for scripts/clock_report.tcl.
+# One database keeps all three rules, each of the next three breaks one, and the fifth has no clock
+# tree for scripts/clock_report.tcl. The last two differ from the clean one only in the leaf net's
+# wire, for scripts/route_check.py.
 build("clean")
 build("bad_tracks", "tracks")
 build("bad_trunk", "trunk")
 build("bad_padding", "padding")
 build("no_clock_tree", "no_tree")
+build("moved_leaf", "moved_leaf")
+build("unrouted", "unrouted")
