@@ -98,6 +98,44 @@ for net in trunks:
     net.setSpecial()
 print(f"drt: the trunk is held as {held_shapes} special wire shapes")
 
+# KEEP-OUT AROUND THE HELD TRUNK
+# The router checks spacing only where one of the two shapes is its own route: it applies a net's
+# non-default spacing only to that net's routed shapes, and the end-of-line rules only to routed
+# line ends. Against held trunk shapes it therefore kept the plain spacing, and the router of the
+# ECO round, which sees the trunk as routed, found 78 violations between trunk and signal wires (26
+# of the rule clock_trunk on M6 and M7, 52 of end-of-line keep-out and spacing on M2 to M5) and
+# rerouted trunk nets off M6 and M7 to clear them. Each held shape therefore gets an obstruction on
+# its layer, grown by what the rules ask beyond the plain spacing, which the router keeps from
+# obstructions (it takes every obstruction as a wire of minimum width):
+# - M6 and M7, on every side: the rule clock_trunk's 0.064 um less the layers' 0.032 um,
+# - M4 and M5, on every side: 0.024 um, one more track gap, for the end-of-line keep-out of 0.048 um
+#   ahead of a line end and for the 0.072 um that a wire wider than 0.024 um asks,
+# - M2 and M3, at the line ends along the preferred direction: the end-to-end spacing of 0.031 um
+#   less the plain 0.018 um.
+# The obstructions exist only in this scratch session.
+dbu = block.getDbUnitsPerMicron()
+keep_out = {"M6": (0.032, 0.032), "M7": (0.032, 0.032), "M4": (0.024, 0.024), "M5": (0.024, 0.024),
+            "M2": (0.013, 0.0), "M3": (0.013, 0.0)}
+kept_out = 0
+for net in trunks:
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                x, y = box.getViaXY()
+                via = box.getTechVia() or box.getBlockVia()
+                rects = [(b.getTechLayer(), b.xMin() + x, b.yMin() + y, b.xMax() + x, b.yMax() + y)
+                         for b in via.getBoxes()]
+            else:
+                rects = [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+            for layer, x1, y1, x2, y2 in rects:
+                if layer is None or layer.getName() not in keep_out:
+                    continue
+                along, across = (round(value * dbu) for value in keep_out[layer.getName()])
+                grow_x, grow_y = (along, across) if layer.getDirection() == "HORIZONTAL" else (across, along)
+                odb.dbObstruction.create(block, layer, x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y)
+                kept_out += 1
+print(f"drt: {kept_out} keep-out obstructions around the held trunk")
+
 # GUIDES
 # A DEF has no route guides, so the trunk database's global route guides are copied net by net.
 guided = 0

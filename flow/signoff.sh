@@ -8,7 +8,7 @@ note() {
   misses="$misses${misses:+, }$1"
 }
 
-# RELEASE 2.0
+# THE 1 GHZ GRADE
 make -k checks THREADS="$threads" > "$build/checks.log" 2>&1 &
 checks=$!
 signoff run signoff/edenton_mds_1ghz.toml -j "$threads" "$@" > "$build/signoff.log" 2>&1 || note "signoff run"
@@ -20,7 +20,7 @@ wait $checks || note "own checks"
 
 # VERDICTS
 cat "$build/signoff.log" "$build/signoff_bench1111.log" "$build/checks.log"
-echo "release 2.0: $(grep '^SIGNOFF' "$build/signoff.log" | tail -1)"
+echo "1 GHz grade: $(grep '^SIGNOFF' "$build/signoff.log" | tail -1)"
 echo "bench at 1.111 ns: $(grep '^SIGNOFF' "$build/signoff_bench1111.log" | tail -1)"
 if [ -n "$misses" ]; then
   echo "signoff: failed $misses"
