@@ -256,7 +256,7 @@ check-cases:
 	! scripts/check_lef.py tests/cases/checks/lef_pin_crowded.lef
 	! scripts/check_lef.py tests/cases/checks/lef_no_supply.lef
 	$(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/clean.odb
-	for case in bad_tracks bad_trunk bad_padding; do \
+	for case in bad_tracks bad_trunk bad_padding bad_spacing; do \
 	  ! $(ODB_SCRIPT) scripts/rule_report.py build/checks/databases/$$case.odb || exit 1; done
 	$(ODB_SCRIPT) scripts/route_check.py $(foreach db,clean clean clean,build/checks/databases/$(db).odb)
 	! $(ODB_SCRIPT) scripts/route_check.py $(foreach db,clean clean bad_trunk,build/checks/databases/$(db).odb)

@@ -168,15 +168,20 @@ def count_hit(kind, layer, rect, owner):
 
 
 routed_nets = 0
+trunk_layer_shapes = []   # (layer name, rectangle, net name) of every net's wires on M6 and M7
 for net in block.getNets():
     for swire in net.getSWires():
         for sbox in swire.getWires():
             for layer, rect in layer_boxes(sbox):
                 count_hit("special wires and vias", layer, rect, net.getName())
+                if layer is not None and layer.getName() in TRUNK_LAYERS:
+                    trunk_layer_shapes.append((layer.getName(), rect, net.getName()))
     if net.getWire() is not None:
         routed_nets += 1
         for layer, rect, _ in wire_shapes(net):
             count_hit("signal wires and vias", layer, rect, net.getName())
+            if layer.getName() in TRUNK_LAYERS:
+                trunk_layer_shapes.append((layer.getName(), rect, net.getName()))
 
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
@@ -313,6 +318,51 @@ if not trunks:
 elif unrouted:
     print(f"rule_report: core clock trunk, {len(unrouted)} nets not routed, so not judged (first {unrouted[0]})")
     failures.append("clock trunk not judged")
+
+# TRUNK SPACING
+# On M6 and M7 the trunk keeps double spacing to its neighbours: no wire or via of another net on
+# the same layer comes closer to a trunk shape than twice the layer's minimum spacing, measured
+# corner to corner where the two do not run side by side, as the router measures spacing.
+trunk_names = {net.getName() for net in trunks}
+bucket = int(dbu)
+neighbours = {}
+for name, rect, owner in trunk_layer_shapes:
+    for bx in range(rect[0] // bucket, rect[2] // bucket + 1):
+        for by in range(rect[1] // bucket, rect[3] // bucket + 1):
+            neighbours.setdefault((name, bx, by), []).append((rect, owner))
+close_pairs = set()
+close_nets = set()
+close_examples = []
+for name, rect, owner in trunk_layer_shapes:
+    if owner not in trunk_names:
+        continue
+    spacing = 2 * technology.findLayer(name).getSpacing()
+    for bx in range((rect[0] - spacing) // bucket, (rect[2] + spacing) // bucket + 1):
+        for by in range((rect[1] - spacing) // bucket, (rect[3] + spacing) // bucket + 1):
+            for other, other_owner in neighbours.get((name, bx, by), []):
+                if other_owner == owner:
+                    continue
+                gap_x = max(0, other[0] - rect[2], rect[0] - other[2])
+                gap_y = max(0, other[1] - rect[3], rect[1] - other[3])
+                if gap_x * gap_x + gap_y * gap_y >= spacing * spacing:
+                    continue
+                pair = (name, rect, other)
+                if pair in close_pairs:
+                    continue
+                close_pairs.add(pair)
+                if (owner, other_owner) in close_nets:
+                    continue
+                close_nets.add((owner, other_owner))
+                if len(close_examples) < 10:
+                    close_examples.append(
+                        f"{owner} and {other_owner} on {name} at ({rect[0] / dbu:.3f}, {rect[1] / dbu:.3f}), "
+                        f"{(gap_x * gap_x + gap_y * gap_y) ** 0.5 / dbu:.3f} um apart against {spacing / dbu:.3f} um")
+print(f"rule_report: core clock trunk, shapes of other nets closer than double spacing on M6 and M7: "
+      f"{len(close_pairs)} (limit 0), between {len(close_nets)} pairs of nets")
+for line in close_examples:
+    print(f"rule_report:   {line}")
+if close_pairs:
+    failures.append("trunk spacing")
 
 # PADDING
 # Every cell with five or more signal pins keeps one free site on each side within its row.
@@ -452,6 +502,9 @@ if arguments.out:
              f"{off_layer_length / dbu:.2f} um of wire",
              f"Wire on M1 to M5 inside the {STACK_HALO_UM} um pin windows: {window_length / dbu:.2f} um", ""]
     text += [f"  {line}" for line in off_layer_list]
+    text += ["", f"Shapes of other nets closer than double spacing to a trunk shape on "
+             f"{' and '.join(TRUNK_LAYERS)}: {len(close_pairs)} (limit 0)"]
+    text += [f"  {line}" for line in close_examples]
     text.append("")
 
     masters = {}

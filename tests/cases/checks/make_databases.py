@@ -130,19 +130,34 @@ def build(name, fault=None):
         encoder.addPoint(6000, 16 + 3 * 64 + 7 * RESERVED_PERIOD)
         encoder.end()
 
+    if fault == "spacing":
+        # A plain net runs on the M6 track next to the trunk's M6 segment, 0.032 um from it
+        # against the trunk's double spacing of 0.064 um, on whichever side keeps clear of the
+        # reserved tracks.
+        trunk_y = safe(centre(leaf.findITerm("A").getBBox())[1])
+        crowd_y = trunk_y + 64 if trunk_y % RESERVED_PERIOD <= 80 else trunk_y - 64
+        crowd = odb.dbNet_create(block, "crowd")
+        encoder = odb.dbWireEncoder()
+        encoder.begin(odb.dbWire_create(crowd))
+        encoder.newPath(layer("M6"), "ROUTED")
+        encoder.addPoint(safe(centre(root.findITerm("Y").getBBox())[0]) + 500, crowd_y)
+        encoder.addPoint(safe(centre(root.findITerm("Y").getBBox())[0]) + 1500, crowd_y)
+        encoder.end()
+
     path = os.path.join(out_dir, f"{name}.odb")
     odb.write_db(database, path)
     print(f"make_databases: wrote {path}")
 
 
 # CASES
-# One database keeps all three rules, each of the next three breaks one, and the fifth has no clock
+# One database keeps all the rules, each of the next four breaks one, and the next has no clock
 # tree for scripts/clock_report.tcl. The last two differ from the clean one only in the leaf net's
 # wire, for scripts/route_check.py.
 build("clean")
 build("bad_tracks", "tracks")
 build("bad_trunk", "trunk")
 build("bad_padding", "padding")
+build("bad_spacing", "spacing")
 build("no_clock_tree", "no_tree")
 build("moved_leaf", "moved_leaf")
 build("unrouted", "unrouted")
