@@ -220,7 +220,7 @@ Each strap spans y 1.071 to 241.929 um. The block's own static IR drop is 2.26% 
 Reserved tracks
 ---------------
 
-Every fourth M6 and M7 track, counted from the die origin, is left free of block shapes, so the chip can route its own feedthroughs across the block on those tracks. The block takes these tracks off its routing grid and covers each with an obstruction one wire wide (0.032 um) along the whole die. No wire, via or strap of the block comes within a wire width and its spacing of a reserved track. The M6 and M7 supply stacks are placed between them. The rule report found no block shape on any of the 1,545 reserved tracks in release 2.0's third run or in release 2.1's release run.
+Every fourth M6 and M7 track, counted from the die origin, is left free of block shapes, so the chip can route its own feedthroughs across the block on those tracks. The block takes these tracks off its routing grid and covers each with an obstruction one wire wide (0.032 um) along the whole die. No wire, via or strap of the block comes within a wire width and its spacing of a reserved track. The M6 and M7 supply stacks are placed between them. The rule report found no block shape on any of the 1,545 reserved tracks in release 2.0's third run or in release 2.1's release runs of edc8462 and 98f942d.
 
 .. list-table::
    :header-rows: 1
@@ -448,26 +448,26 @@ Release 2.1
 
 Release 2.1 replaces release 2.0 in the same slot. It mends three behaviours at the ports, and the interface note gives the figures that moved: an APB profile access is served when the running load ends and a pending load waits for it at most 4 cycles, both halves of ``SECTORS`` and the drop events change two cycles after the rise cycle, and an access that a core reset meets while its answer crosses back completes with ``apb_pslverr``. The block was laid out anew in the same outline. The floorplan check's pin comparison (in CI, on the placed database) found all 203 signal pins as in release 1.1's abstract, and the new abstract has 14 VDD and 15 VSS straps on M9, the counts of release 2.0's abstract (their rectangles were not compared). The scan chains keep their lengths (612 or 613 flops on ``core_clk`` and 99 on ``apb_pclk``), but their order comes from the new placement, so pattern generation must read release 2.1's ``scan_chains.txt``. The stand-alone shift SDC now times every register, those behind clock gates included (see "Clocks").
 
-The figures are from release 2.1's release run (edc8462), from sign-off's report and the hand-off folder:
+The figures are from release 2.1's release run of 98f942d, from sign-off's report and the hand-off folder:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.0 (third release run)
-     - Release 2.1 (release run)
+     - Release 2.1 (release run of 98f942d)
    * - Setup slack, ``func``, SS / TT / FF
      - +34.8 / +147.2 / +202.0 ps
-     - +14.7 / +155.2 / +202.2 ps
+     - +12.3 / +153.0 / +199.8 ps
    * - Hold slack, ``func``, SS / TT / FF
      - +16.4 / +17.1 / +10.1 ps
-     - +15.2 / +17.0 / +10.1 ps
+     - +18.0 / +17.0 / +10.0 ps
    * - Clock insertion and skew at SS
      - 266 ps, 88 ps
-     - 268 ps, 73 ps
+     - 269 ps, 72 ps
    * - Registers on port paths, furthest from the mean clock arrival (limit 5% of the period)
      - 36.2 ps
-     - 28.2 ps
+     - 28.3 ps
    * - Static IR drop per rail at 4.5 mW per SRAM
      - 2.52% (17.7 mV)
      - 2.52% (17.7 mV)
@@ -478,5 +478,5 @@ The figures are from release 2.1's release run (edc8462), from sign-off's report
      - not counted
      - 0
 
-``make handoff`` built the release 2.1 folder from the release run's database (``final.odb`` sha256 49b22fb4...). Its abstract passed ``scripts/check_lef.py``, and its plain OpenSTA check gave the sign-off slack in both modes with no unconstrained endpoint (+14.734 ps setup and +15.240 ps hold in ``func`` at SS). Its README states sign-off's verdict, OPEN, and the rule report's, FAIL on the clock trunk: two trunk nets have 15 shapes (8.53 um) on M2 to M5 outside their 1 um pin windows, so the chip's own routing near those pins sees block wires below M6 where the rule promises none.
+``make handoff`` built the release 2.1 folder from the database of the release run of 98f942d (``final.odb`` sha256 8b6f82ce...), in its clone moved to 72bb787, whose rule report also measures the trunk's double spacing. Its abstract passed ``scripts/check_lef.py``, and its plain OpenSTA check gave the sign-off slack in both modes with no unconstrained endpoint (+12.263 ps setup and +18.031 ps hold in ``func`` at SS). Its README states sign-off's verdict, OPEN, and the rule report's, PASS. The rule report found no block shape on a reserved track, no trunk shape below M6 outside the 1 um pin windows, no shape of another net closer than 0.064 um to the trunk on M6 and M7, and no padding miss. The folder of the release run of edc8462, whose rule report failed on 15 trunk shapes on M2 to M5, is replaced by this one.
 

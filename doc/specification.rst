@@ -344,9 +344,9 @@ The product line's yield rules tighten the kit's rules, and our own scripts appl
 - every cell with five or more signal pins (every SDFH, full adders, AOI22 and the like) has one placement site of padding on each side,
 - core clock nets from the root down to the last buffer level (the trunk) route on M6 and M7 only. Below M6 a trunk net may have only its via stacks and their landing pads within 1 um of one of its pins, and only the leaf nets to the flops use lower layers.
 
-The trunk keeps double spacing to its neighbours at the layers' own width. The rule asks for the layers only, and a double width was our plan's choice, which the technology does not offer: the width table of M6 and M7 goes from 0.032 um to 0.160 um, and a 0.064 um wire was marked at every via (rect-only) in the first routed run. The trunks are routed before every other net, alone, with M2 to M5 blocked outside windows of 0.3 um around their pins, and the rest then routes around them. A net that still strays into another trunk net's window, such as that of the next buffer's output pin, is routed again with only its own windows open.
+The trunk keeps double spacing to its neighbours at the layers' own width. The rule asks for the layers only, and a double width was our plan's choice, which the technology does not offer: the width table of M6 and M7 goes from 0.032 um to 0.160 um, and a 0.064 um wire was marked at every via (rect-only) in the first routed run. The trunks are routed before every other net, alone, with M2 to M5 blocked outside windows of 0.3 um around their pins, and the rest then routes around them. A net that still strays into another trunk net's window, such as that of the next buffer's output pin, is routed again with only its own windows open. The detailed route of every other net then holds the trunk wires as they are, with an obstruction around each trunk shape for the spacing that the trunk's rule and the end-of-line rules ask beyond the plain spacing, since the router applies those only to its own routed shapes.
 
-The rule report measures all three.
+The rule report measures all three, and the trunk's double spacing on M6 and M7 as well.
 
 Timing budget
 -------------

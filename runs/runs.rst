@@ -296,3 +296,23 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 65,990 synthesized, 68,647 placed
      - ``port_mends.rst``
+   * - release run of 4eb4499 (route stage holds the trunk), clean clone, empty build folder; stopped at sign-off
+     - 4eb4499
+     - both ECO rounds, GDS, views; rule report (by hand) FAIL: the first ECO round's router rerouted the trunk, 139 shapes (67.70 um) off M6 and M7
+     -
+     -
+     -
+     - 0
+     - 0 router markers after the route stage and after each ECO round; 78 trunk-to-signal markers in one router iteration on the held route
+     - 65,990 synthesized
+     - ``port_mends.rst``
+   * - release run of 98f942d (held trunk with keep-out), clean clone, empty build folder, ``SIGNOFF_ARGS=--record``
+     - 98f942d
+     - sign-off and our own checks: SIGNOFF OPEN on the locked ``stats_follow`` case, every other check passed; every own check passed, with 0 trunk shapes off M6 and M7 and (rule report of 72bb787, by hand) 0 closer than double spacing
+     - +12.3 (SS), +153.0 (TT), +199.8 (FF)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 65,990 synthesized, 68,642 placed
+     - ``port_mends.rst``

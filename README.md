@@ -2,20 +2,22 @@
 
 Edenton-MDS is the media defect scanner of a hard-drive read channel. It takes two equalized 6-bit samples per core clock cycle, runs a data-dependent noise-predictive Viterbi detector on them (8-state radix-4, pattern-conditioned whitening, branch metrics scaled by each pattern's inverse and log variance), accumulates per-pattern residual variance and lag-1 and lag-2 covariance against its final decisions, flags windows whose error energy exceeds a programmed multiple of the adapted variance, and sends a record of each east to the media manager. APB4 registers on the south edge control it. It is one flat block, `edenton_mds`, on ASAP7 with ten SRAMs. Releases 2.0 and 2.1 are the 1 GHz speed grade for a 2.0 GS/s read channel, and releases 1.0 and 1.1 run at 900 MHz.
 
-![Routed design of release 2.1, signal and clock wires over the ten SRAMs](runs/mends_route.jpg)
+![Routed design of release 2.1, signal and clock wires over the ten SRAMs](runs/held_route.jpg)
 
-The picture is release 2.1's final database from its release run (edc8462). Release 2.0's from its third release run is `runs/speed_route.jpg`. Release 1.0's from its fifth release run is `runs/route.jpg`, with its trunk in `runs/trunk.jpg` and its congestion map in `runs/congestion.jpg`, and release 1.1's ECO cells are in `runs/eco_cells.jpg`.
+The picture is release 2.1's final database from the release run of 98f942d, with its core clock trunk in `runs/held_trunk.jpg`. The release run of edc8462 is `runs/mends_route.jpg`. Release 2.0's from its third release run is `runs/speed_route.jpg`. Release 1.0's from its fifth release run is `runs/route.jpg`, with its trunk in `runs/trunk.jpg` and its congestion map in `runs/congestion.jpg`, and release 1.1's ECO cells are in `runs/eco_cells.jpg`.
 
 | Release | Commit | Build and sign-off | Contents | Status |
 |---|---|---|---|---|
 | 1.0 | 5776233 | `make signoff THREADS=8`, then `make handoff` | the block as frozen, 900 MHz | **signed off**: fifth release run (5776233), and again in the sixth (f42951f) and the seventh (2d6dae3) |
 | 1.1 | f42951f | `make signoff THREADS=8` (release 1.0, then the ECO on it), then `make handoff-eco` | an ECO on release 1.0's final database: `STATUS.STATS_BUSY` high from every recorded sector's fall to the end of its drain and merge (`runs/eco_bench.rst`, `runs/eco_release.rst`) | **signed off**: sixth release run (f42951f), and again in the seventh (2d6dae3) |
 | 2.0 | 62650cc (sources), later commits records | `make signoff THREADS=8`, then `make handoff` | the 1 GHz speed grade in release 1.1's slot: release 1.1's patches merged into the sources, the register block's decode and the port paths reworked for 1.000 ns, two ECO rounds, the same outline, pins and supply straps (`runs/speed_grade.rst`) | **not signed off**: SIGNOFF OPEN in the third release run (62650cc); the locked bench case `stats_follow` overruns its schedule at 0.999 ns |
-| 2.1 | edc8462 (sources), later commits records | `make signoff THREADS=8`, then `make handoff` | release 2.0 with three port faults mended in the RTL (a profile access behind back-to-back loads, `SECTORS` halves apart, a refused access answered OKAY across a core reset), a shift SDC that times every chain link, and port registers kept on their clock leaf; laid out anew in the same outline, pins and supply straps (`runs/port_mends.rst`) | **not signed off**: SIGNOFF OPEN in its release run (edc8462), on the same locked case; our rule report fails on 15 trunk shapes off M6 and M7 |
+| 2.1 | edc8462 (sources), 98f942d (route stage), later commits records | `make signoff THREADS=8`, then `make handoff` | release 2.0 with three port faults mended in the RTL (a profile access behind back-to-back loads, `SECTORS` halves apart, a refused access answered OKAY across a core reset), a shift SDC that times every chain link, port registers kept on their clock leaf, and a detailed route that holds the core clock trunk; laid out anew in the same outline, pins and supply straps (`runs/port_mends.rst`) | **not signed off**: SIGNOFF OPEN in the release run of 98f942d, on the same locked case; every own check passed |
 
-Release 2.1 is not signed off. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of edc8462 with an empty build folder (the release run of `runs/port_mends.rst`) gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +14.7 ps of setup slack at SS and the port registers 28.2 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. With this bench the grade cannot reach SIGNOFF PASS. At 1.111 ns, `signoff/edenton_mds_1ghz_bench1111.toml` passed bench, coverage (99.6% of lines, 98.25% of branches), mutants (28 of 30, 19 of 20) and gate simulation of both netlists in the same run. The three cases of the mends pass at 0.999 and 1.111 ns (`make bench-extra` in CI, and sign-off's extra bench in coverage and mutants at 1.111 ns), and each failed on release 2.0's RTL. Our own checks passed but one: idle-to-full-load power 8.4% at SS, 24 SLVT cells, 9 of 9 scan chains shifting and the four-state check passed, and the rule report found no shape on the reserved tracks and no padding miss, but 15 shapes (8.53 um) of two core clock trunk nets off M6 and M7, which detailed routing rerouted near their pins after the trunk stage had left them clean. `make signoff` therefore ended with exit status 2. `make handoff` then built the release 2.1 folder in the same clone (see the integration notes).
+Release 2.1 is not signed off. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of 98f942d with an empty build folder (the release run of 98f942d in `runs/port_mends.rst`) gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every timing, clock, electrical, IR, DRC, LVS, equivalence and crossing check passed at 1.000 ns, with +12.3 ps of setup slack at SS and the port registers 28.3 ps from the mean clock arrival. Bench, coverage, mutants and gate simulation stay open in `signoff/pending`, because the locked case `stats_follow` was generated for a 1.111 ns clock and at the grade's 0.999 ns bench clock one APB command overruns its schedule. With this bench the grade cannot reach SIGNOFF PASS. At 1.111 ns, `signoff/edenton_mds_1ghz_bench1111.toml` passed bench, coverage (99.6% of lines, 98.25% of branches), mutants (28 of 30, 19 of 20) and gate simulation of both netlists in the same run. The three cases of the mends pass at 0.999 and 1.111 ns (`make bench-extra` in CI, and sign-off's extra bench in coverage and mutants at 1.111 ns), and each failed on release 2.0's RTL. Every one of our own checks passed: idle-to-full-load power 8.4% at SS, 22 SLVT cells, 9 of 9 scan chains shifting, the four-state check on the RTL and the netlist, and the rule report with no shape on the reserved tracks, no trunk shape off M6 and M7 and no padding miss. `make handoff` then built the release 2.1 folder in the same clone, moved to 72bb787, whose rule report also measures the trunk's double spacing on M6 and M7 and found no shape closer (see the integration notes).
 
-The release run meets 1.000 ns at every corner, so the grade's period holds. Weaknesses of release 2.1 that stay: the 15 trunk shapes off M6 and M7, since nothing keeps the detailed router from rerouting trunk wires; the worst setup path at SS is the add-compare-select loop (+14.7 ps, `u_acs.metric[50]` to `u_acs.metric[11]`), which got no placement group or restructured compare; the ECO rounds judge their own new buffers on estimated wires until the next extraction; the SRAM timing and power rest on typical-only views and the 4.5 mW estimate; and the three mutant survivors at 1.111 ns get no better test while the bench is locked. An earlier run of the mended sources (layout at 281b8f4, sign-off at cde64ae) failed port skew at SS (52.3 ps against 50) on five input registers behind the tree stage's leaf-split buffers, which edc8462 keeps off those buffers.
+The route stage holds the trunk since 98f942d. In the release run of edc8462, detailed routing had rerouted two trunk nets near their pins after the trunk stage left them clean, and the rule report failed on 15 shapes (8.53 um) off M6 and M7. 4eb4499 held the trunk as fixed wires during the detailed route, but the router then kept only the plain spacing from them, and the first ECO round's router moved the trunk to clear the markers it found: 139 shapes (67.70 um) off M6 and M7. That run was stopped at sign-off. 98f942d surrounds each held trunk shape with an obstruction for the spacing that the trunk's rule and the end-of-line rules ask, and both ECO rounds then left every trunk shape where the trunk stage put it.
+
+The release run meets 1.000 ns at every corner, so the grade's period holds. Weaknesses of release 2.1 that stay: the worst setup path at SS runs from the add-compare-select metrics into the survivor memory (+12.3 ps, `u_acs.metric[33]` to `u_survivor.survivor[310]`), which got no placement group or restructured compare; the ECO rounds route on the database itself, so only the rule report would show a trunk net that an ECO's router moved; the ECO rounds judge their own new buffers on estimated wires until the next extraction; the SRAM timing and power rest on typical-only views and the 4.5 mW estimate; and the three mutant survivors at 1.111 ns get no better test while the bench is locked. An earlier run of the mended sources (layout at 281b8f4, sign-off at cde64ae) failed port skew at SS (52.3 ps against 50) on five input registers behind the tree stage's leaf-split buffers, which edc8462 keeps off those buffers.
 
 Release 2.0 (62650cc) was not signed off either. Its third release run gave `SIGNOFF OPEN edenton_mds_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, with +34.8 ps of setup slack at SS and every own check passing, but it was a clean clone given the second run's build folder up to the routed database, not one run of one commit from an empty build folder (`runs/speed_grade.rst`).
 
@@ -35,7 +37,7 @@ The commits from 9059c2c on name themselves release 1.0, and the block counts as
 
 The third routed run passed sign-off but was not one run of one commit: its clone was moved from 6a456f4 to 8dcd67a after the first ECO round (`runs/signoff_third.rst`).
 
-The table gives the sixth release run (f42951f) for releases 1.0 and 1.1, from their sign-off reports and our own checks on each final database, the third release run of release 2.0 (62650cc) and the release run of release 2.1 (edc8462). Release 1.0's figures there equal the fifth release run's.
+The table gives the sixth release run (f42951f) for releases 1.0 and 1.1, from their sign-off reports and our own checks on each final database, the third release run of release 2.0 (62650cc) and the release run of release 2.1 at 98f942d. Release 1.0's figures there equal the fifth release run's.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Check |
 |---|---|---|---|---|---|---|
@@ -43,20 +45,21 @@ The table gives the sixth release run (f42951f) for releases 1.0 and 1.1, from t
 | Sample-to-decision latency | at most 33 cycles | 31 | 31 | 31 | 31 | `signoff` bench, `workload` |
 | Mutants caught | 85% of all, 70% in control | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | 93% (28 of 30), 95% (19 of 20), bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | 93% (28 of 30), 95% (19 of 20), bench and extra bench at 1.111 ns (release run); open at 0.999 ns | `signoff` mutants |
 | Line and branch coverage | 90% each | 99.6%, 98.2% | 99.4%, 98.0% | 99.6%, 98.2%, bench at 1.111 ns (CI replica of 62650cc); open at 0.999 ns | 99.6%, 98.25%, bench and extra bench at 1.111 ns (release run); open at 0.999 ns | `signoff` coverage |
-| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | 65,559 synthesized, 67,931 placed | 67,324 synthesized, 69,954 placed | 65,990 synthesized, 68,647 placed | `signoff` size, placement |
+| Cells | at most 100,000 | 65,409 synthesized, 67,896 placed | 65,559 synthesized, 67,931 placed | 67,324 synthesized, 69,954 placed | 65,990 synthesized, 68,642 placed | `signoff` size, placement |
 | Die area (outline frozen) | 37,082 to 37,084 um2 | 37,082.8 um2 | 37,082.8 um2 | 37,082.8 um2 | 37,082.8 um2 | `signoff` goals |
 | Utilization, placed | start at 52% | 54.5% | 54.5% | 55.1% | 54.8% | `signoff` placement |
-| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | +15.3 ps / +175.5 ps / +248.9 ps | +34.8 ps / +147.2 ps / +202.0 ps at 1.000 ns | +14.7 ps / +155.2 ps / +202.2 ps at 1.000 ns | `signoff` slack |
-| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | +10.1 ps / +16.8 ps / +10.1 ps | +16.4 ps / +17.1 ps / +10.1 ps | +15.2 ps / +17.0 ps / +10.1 ps | `signoff` slack |
-| Setup / hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | +7425.0 ps / +10.1 ps | +7497.8 ps / +16.4 ps | +7448.3 ps / +15.2 ps, gated registers timed | `signoff` slack |
-| Clock-pin slew at TT; skew, insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | 54.6 ps; 101 ps, 268 ps | 50.1 ps; 88 ps, 266 ps | 54.6 ps; 73 ps, 268 ps | `signoff` clocks |
+| Setup slack, func, SS / TT / FF | 0 | +4.9 ps / +175.1 ps / +249.1 ps | +15.3 ps / +175.5 ps / +248.9 ps | +34.8 ps / +147.2 ps / +202.0 ps at 1.000 ns | +12.3 ps / +153.0 ps / +199.8 ps at 1.000 ns | `signoff` slack |
+| Hold slack, func, SS / TT / FF | 0 | +10.3 ps / +16.6 ps / +10.1 ps | +10.1 ps / +16.8 ps / +10.1 ps | +16.4 ps / +17.1 ps / +10.1 ps | +18.0 ps / +17.0 ps / +10.0 ps | `signoff` slack |
+| Setup / hold slack, shift, SS | 0 | +7425.3 ps / +10.3 ps | +7425.0 ps / +10.1 ps | +7497.8 ps / +16.4 ps | +7447.0 ps / +18.0 ps, gated registers timed | `signoff` slack |
+| Clock-pin slew at TT; skew, insertion at SS | 60 ps slew | 54.6 ps; 101 ps, 267 ps | 54.6 ps; 101 ps, 268 ps | 50.1 ps; 88 ps, 266 ps | 56.0 ps; 72 ps, 269 ps | `signoff` clocks |
 | Static IR drop, 4 mW per SRAM (estimate) | 3% per rail | 2.26% (15.8 mV) | 2.26% (15.8 mV) | 2.52% (17.7 mV) at 4.5 mW per SRAM | 2.52% (17.7 mV) at 4.5 mW per SRAM | `signoff` ir |
-| Router and DRC markers | 0 | 0, 0 (40,850 in stock classes) | 0, 0 (40,928 in stock classes) | 0, 0 (41,433 in stock classes) | 0, 0 (40,731 in stock classes) | `signoff` routing, drc |
+| Router and DRC markers | 0 | 0, 0 (40,850 in stock classes) | 0, 0 (40,928 in stock classes) | 0, 0 (41,433 in stock classes) | 0, 0 (41,440 in stock classes) | `signoff` routing, drc |
 | Power, workload at TT | reported | 76.4 mW (65.5 mW SRAM estimate) | 76.4 mW (65.5 mW SRAM estimate) | 85.6 mW (73.2 mW SRAM estimate) | 85.5 mW (73.2 mW SRAM estimate) | `signoff` power |
 | Reserved M6 and M7 tracks | 0 shapes on 1,545 tracks | 0 signal shapes | 0 signal shapes | 0 shapes | 0 shapes | `scripts/rule_report.py` |
-| Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | **15 shapes (8.53 um) on 2 nets, FAIL** | `scripts/rule_report.py` |
+| Core clock trunk off M6 and M7 | 0 shapes | 0 shapes | 0 shapes | 0 shapes | 0 shapes | `scripts/rule_report.py` |
+| Core clock trunk, double spacing on M6 and M7 | 0 shapes closer than 0.064 um | not measured | not measured | not measured | 0 shapes (rule report of 72bb787) | `scripts/rule_report.py` |
 | Padding, cells with five or more signal pins | 0 misses | 0 sides short | 0 sides short | 0 sides short | 0 sides short | `scripts/rule_report.py` |
-| SLVT cells | at most 32% | 16 cells | 19 cells | 13 cells | 24 cells | `scripts/vt_mix.py` |
+| SLVT cells | at most 32% | 16 cells | 19 cells | 13 cells | 22 cells | `scripts/vt_mix.py` |
 | Idle-to-full-load power at SS | at most 15% | 8.6% | 8.6% | 8.2% (workload at 0.999 ns) | 8.4% (workload at 0.999 ns) | `scripts/idle_power` |
 | Scan chains shift | all | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | 9 of 9 chains shift, PASS | `scripts/scan_shift` |
 | No control output unknown after reset | 0 | PASS | PASS | PASS | PASS | `scripts/xcheck` |
@@ -117,6 +120,6 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
 It runs the model's tests, `signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, `make bench-slow`, which runs design, bench, coverage and mutants of `signoff/edenton_mds_1ghz_bench1111.toml`, and `make bench-extra`, which runs the three cases of release 2.1's mends (`profile_loads`, `sector_counts`, `refused_reset`) in the locked testbench at 0.999 and 1.111 ns. Sign-off runs the same three cases as its extra bench, which counts for coverage and mutants but not for the bench check.
 
-`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing, and a scripted ECO round on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off of `signoff/edenton_mds_1ghz.toml`, the function checks with the bench at 1.111 ns, and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses stand in `signoff/pending` with their figures and causes. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
+`make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing of every other net with the trunk held, and two scripted ECO rounds on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off of `signoff/edenton_mds_1ghz.toml`, the function checks with the bench at 1.111 ns, and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses stand in `signoff/pending` with their figures and causes. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
 
 Releases 1.0 and 1.1 are built from their own commits with the commands in the release table. Release 1.1's ECO stages (cone copy, incremental placement and routing, repair), its bench and RTL patches and its two ECO configurations (`eco/`, `signoff/edenton_mds_eco.toml`, `signoff/edenton_mds_eco_before.toml`) stay in the tree as they were at 2d6dae3, but the Makefile and CI no longer include them. They address release 1.0's cells by name, and they run at f42951f, whose Makefile includes them (2d6dae3 adds the picture script `eco/image.tcl`).
