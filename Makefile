@@ -182,12 +182,12 @@ bench-slow: $(BENCH_SLOW)/design.json
 	  --out build/signoff/ci_bench1111
 
 # EXTRA BENCH
-# The cases of the mends in 281b8f4 are run by the locked testbench at the design's period and at
-# 1.111 ns, with the RTL's assertions compiled in. Verilator prints its own lines after the bench's
-# verdict, so those are dropped before the last line is read. SOURCES can name other RTL to show
-# that the cases fail on it.
+# The cases of the mends in 281b8f4 and of the minimum core reset in mid-sector are run by the
+# locked testbench at the design's period and at 1.111 ns, with the RTL's assertions compiled in.
+# Verilator prints its own lines after the bench's verdict, so those are dropped before the last
+# line is read. SOURCES can name other RTL to show that the cases fail on it.
 BENCH_EXTRA := build/bench_extra
-BENCH_EXTRA_CASES := profile_loads sector_counts refused_reset
+BENCH_EXTRA_CASES := profile_loads sector_counts refused_reset window_reset
 BENCH_EXTRA_PERIODS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') 1.111
 BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv \
   tb/models/fakeregfile_64x64.sv scripts/icg_model.v

@@ -1800,6 +1800,44 @@ def run_refused_reset(case):
     case.finish()
 
 
+# RUN 16: MINIMUM CORE RESETS AGAINST A DEFECT WINDOW
+# Each trial cuts a sector with a core reset of the 4-cycle minimum, falling LEAD cycles before
+# the trigger of a flagged window. The sector goes on through the reset and stops 20 pairs after
+# it, and the next trial's sector follows once the profile has loaded again. Window 2 of each
+# sector flags and is recorded well before the reset, so each sector after a reset shows its own
+# record and the record order shows anything that the reset let through.
+WINDOW_RESET_LEADS = range(3, 18)   # cycles from the fall of core_rst_n to the cut window's trigger
+WINDOW_RESET_PAIRS = 400
+WINDOW_RESET_BURSTS = [(32, 16), (192, 64)]   # full scale on window 2 and on windows 12 to 15 of 16 pairs
+WINDOW_RESET_CLOSE = 207            # last pair of window 12, the first that the second burst covers
+
+
+def run_window_reset(case):
+    zone = Zone(0x3D, case.rng)
+    case.begin(zone.number)
+    case.configure([zone])
+    case.settle()
+    trials = []
+    for lead in WINDOW_RESET_LEADS:
+        samples = sector_data(case, zone, WINDOW_RESET_PAIRS, WINDOW_RESET_BURSTS)
+        y0, y1 = pairs_of(samples)
+        rise = case.now
+        fall = rise + WINDOW_RESET_CLOSE + mds.TRIGGER_CYCLE - lead
+        for index in range(fall - rise + 4 + 20):
+            case.push(int(y0[index]), int(y1[index]), gate=1, reset_n=int(not 0 <= case.now - fall < 4))
+        case.sectors.append((rise, fall))
+        trials.append((rise, fall, lead))
+        case.idle(300)
+    # A last sector after the last cut one, then the sectors and the events since the last reset
+    rise, fall = case.sector(sector_data(case, zone, WINDOW_RESET_PAIRS, WINDOW_RESET_BURSTS), zone.number)
+    case.idle(200)
+    case.read(mds.SECTORS, expect=1, at=fall + mds.DRAIN_CYCLES + MERGE_BUDGET)
+    case.read(mds.EVENTS, expect=mds.RECORD)
+    case.read(mds.MAP_STATUS, mask=0xFFF)
+    case.notes.append(('trials', trials))
+    case.finish()
+
+
 RUNS = [
     ('workload', run_workload, 101,
      'three zones, an idle stretch, back-to-back sectors, throughput and latency figures'),
@@ -1848,6 +1886,9 @@ RUNS = [
     ('refused_reset', run_refused_reset, 1515,
      'a read-only write, an unmapped read, a capture read while not frozen and a map write, each '
      'met by a core reset falling 2 to 22 cycles after its WAIT'),
+    ('window_reset', run_window_reset, 1616,
+     'core resets of the 4-cycle minimum in mid-sector, falling 3 to 17 cycles before the trigger '
+     'of a flagged window, each followed by a recorded sector'),
 ]
 
 
@@ -2079,6 +2120,24 @@ def check_refused_reset(case, model):
         raise CaseError('refused_reset: %d core resets, not %d' % (len(resets), 4 * len(REFUSED_LEADS)))
 
 
+def check_window_reset(case, model):
+    trials = dict(case.notes)['trials']
+    resets = [cycle for cycle, text in model.log if text == 'core reset' and cycle > trials[0][0]]
+    if len(resets) != len(trials):
+        raise CaseError('window_reset: %d core resets, not %d' % (len(resets), len(trials)))
+    for rise, fall, lead in trials:
+        sector = sector_of(model, rise)
+        cut = [w for w in flagged(sector) if w[0] == WINDOW_RESET_CLOSE]
+        if not sector.recorded or not cut:
+            raise CaseError('window_reset: the window ending at pair %d of the sector at %d is not flagged in a '
+                            'recorded sector' % (WINDOW_RESET_CLOSE, rise))
+        if rise + WINDOW_RESET_CLOSE + mds.TRIGGER_CYCLE in model.trigger_cycles:
+            raise CaseError('window_reset: the reset falling at %d does not cut the window' % fall)
+    later = [sector for sector in model.sectors if sector.rise >= trials[0][0]]
+    if len(later) != len(trials) + 1 or not all(sector.recorded for sector in later):
+        raise CaseError('window_reset: the sectors from the first trial on are not all recorded')
+
+
 SCENARIO_CHECKS = {
     'workload': check_workload,
     'defect_burst': check_defect_burst,
@@ -2093,6 +2152,7 @@ SCENARIO_CHECKS = {
     'profile_loads': check_profile_loads,
     'sector_counts': check_sector_counts,
     'refused_reset': check_refused_reset,
+    'window_reset': check_window_reset,
 }
 
 
@@ -2167,8 +2227,8 @@ and the model places the access there in all of its runs. The bench's clock phas
 this repeats in every run. A change to the stimulus ahead of these sectors can still move the
 read at the fall. A cycle earlier it fails, and any later it passes without testing the fall cycle.
 
-The runs ``profile_loads``, ``sector_counts`` and ``refused_reset`` are not part of the bench in
-``design.json``. Sign-off runs them as an extra bench of the same testbench, and
+The runs ``profile_loads``, ``sector_counts``, ``refused_reset`` and ``window_reset`` are not part
+of the bench in ``design.json``. Sign-off runs them as an extra bench of the same testbench, and
 ``make bench-extra`` runs each of them at 0.999 ns and at 1.111 ns.
 
 In ``profile_loads`` the zone changes in every cycle, or once inside a load, so each load ends on
@@ -2192,6 +2252,16 @@ defect map. A core reset of 6 cycles falls 2 to 22 cycles after each ``WAIT``, s
 access before the request, during it and after the acknowledge, and the answer must be an error
 in every trial. The trials lie 308 to 328 cycles apart, so the phase of ``apb_pclk`` against the
 reset moves from one trial to the next.
+
+In ``window_reset`` a core reset of the 4-cycle minimum cuts each of 15 sectors. It falls 3 to
+17 cycles before the trigger of the flagged window that ends at pair 207, so that window is in
+flight at the reset in every trial, one cycle further from its trigger in each. The gate stays
+high through the reset and falls 20 pairs after it. Each sector has an earlier flagged window
+that is recorded before the reset, and the next trial's sector rises 300 cycles after the gate
+falls, once the profile has loaded again. The reset must drop the cut window, so the records
+are one from each cut sector and then five from a last sector that runs whole. Pairs that a
+reset leaves valid in the detector are judged when its gated clock next runs, at the next
+sector's first pairs, and their records fall between those of two sectors.
 
 .. list-table::
    :header-rows: 1

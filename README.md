@@ -118,7 +118,7 @@ The test command, which CI runs through `.ci/run` after installing its packages,
 
     make ci
 
-It runs the model's tests, `signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, `make bench-slow`, which runs design, bench, coverage and mutants of `signoff/edenton_mds_1ghz_bench1111.toml`, and `make bench-extra`, which runs the three cases of release 2.1's mends (`profile_loads`, `sector_counts`, `refused_reset`) in the locked testbench at 0.999 and 1.111 ns. Sign-off runs the same three cases as its extra bench, which counts for coverage and mutants but not for the bench check.
+It runs the model's tests, `signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan, scan and four-state checks, `make bench-slow`, which runs design, bench, coverage and mutants of `signoff/edenton_mds_1ghz_bench1111.toml`, and `make bench-extra`, which runs the three cases of release 2.1's mends (`profile_loads`, `sector_counts`, `refused_reset`) and `window_reset`, minimum core resets that cut a flagged window in mid-sector, in the locked testbench at 0.999 and 1.111 ns. Sign-off runs the same four cases as its extra bench, which counts for coverage and mutants but not for the bench check.
 
 `make place` runs synthesis through detailed placement, `make final gds views` the back end (scan stitching, clock tree, global routing, the clock trunk routed alone, detailed routing of every other net with the trunk held, and two scripted ECO rounds on extracted parasitics), and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off of `signoff/edenton_mds_1ghz.toml`, the function checks with the bench at 1.111 ns, and our own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures). Misses stand in `signoff/pending` with their figures and causes. `make handoff`, after `make signoff` on the same database, collects the views, stand-alone SDC, IR drop and the full rule report into `build/handoff/` for the chip team (see the integration notes). Each stage saves a database in `build/flow/` and runs again only when the content of its inputs changes. Set `THREADS` to pin the thread count (default 8).
 
