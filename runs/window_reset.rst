@@ -19,6 +19,8 @@ All on the tree of the commit that adds this record, with 4 threads.
 - ``signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`` (0.999 ns): lock and design passed; bench passed 15 of 16 runs, and bench, coverage and mutants are open on the locked ``stats_follow`` as in ``signoff/pending``.
 - ``make bench-slow`` (1.111 ns): design passed, bench 16 of 16, coverage 99.6% of lines and 98.25% of branches, mutants 28 of 30 and 19 of 20, with survivors 15, 28 and 106. These are the figures of the release run of 98f942d. The draw holds no mutant of ``valid_pipe``'s reset, so the new case kills none that it holds.
 
+- CI replica: a clean clone of ad742c2 run with an empty ``HOME`` through ``.ci/run``, 8 threads, printed ``ci: 8 passed, 0 failed`` after 11 min 25 s, with ``window_reset`` passing at both periods in ``make bench-extra``.
+
 Not run or open
 ---------------
 
