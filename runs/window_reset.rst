@@ -6,19 +6,18 @@ The case ``window_reset`` cuts 15 sectors, each with a core reset of the specifi
 The fault it is made for
 ------------------------
 
-In ``rtl/mds_defect_detector.sv`` the synchronous reset clears ``valid_pipe``, the valid bits of the four pipeline stages between the residuals and the window test. With that line replaced by an empty statement, the reset holds the bits instead. We read the RTL for how this can reach the ports. ``window_index`` and ``window_closed`` move only with a valid pair, so through the reset ``closing`` keeps the value that it had for the next pair and shifts into ``closing_pipe``. The detector's clock gate closes when the reset ends, since ``sector_busy`` is reset. When the next sector starts the clock, the held pairs are judged as window ends if that value was set and their margin is positive, and records go to the map. By this reading, a reset that meets a sector where the next pair would not end a window leaves ``closing`` low, and the held pairs change nothing at the ports. Of the other cases, only ``core_reset`` resets the core in mid-sector, once, for 300 cycles. Every other core reset in the generator falls with the gate low.
+In ``rtl/mds_defect_detector.sv`` the synchronous reset clears ``valid_pipe``, the valid bits of the four pipeline stages between the residuals and the window test. With that line replaced by an empty statement, the reset holds the bits instead. We read the RTL for how this can reach the ports. ``window_index`` and ``window_closed`` move only with a valid pair, so through the reset ``closing`` keeps the value that it had for the next pair and shifts into ``closing_pipe``. The detector's clock gate closes when the reset ends, since the reset clears the input's valid and the tail counter that make up ``sector_busy``. When the next sector starts the clock, the held pairs are judged as window ends if that value was set and their margin is positive, and records go to the map. By this reading, a reset that meets a sector where the next pair would not end a window leaves ``closing`` low, and the held pairs change nothing at the ports. Of the other cases, only ``core_reset`` resets the core in mid-sector, once, for 300 cycles. Every other core reset in the generator falls with the gate low.
 
 Runs
 ----
 
-All on the tree of the commit that adds this record, with 4 threads.
+All on the tree of the commit that adds the case, with 4 threads for ``make bench-extra`` and 7 for the sign-off runs.
 
 - ``python3 model/gen_cases.py``: the 15 earlier cases came out byte for byte as committed, and ``window_reset`` has 11,294 cycles, 25 APB commands and 20 records. Its scenario check raised an error on two bad inputs, each tried once: with the cut window moved to the one ending at pair 191, which does not flag ("is not flagged in a recorded sector"), and with a reset falling 40 cycles after the trigger ("does not cut the window").
 - ``make bench-extra``: all eight runs passed.
 - ``make bench-extra`` with ``SOURCES`` naming a copy of the RTL in which line 113 of ``rtl/mds_defect_detector.sv``, ``valid_pipe <= '0;``, is replaced by ``;``: the three other cases passed at both periods, and ``window_reset`` failed at both with 19 errors. 23 records came out against 20. Records 5 to 7 were extra, all three of the window cut in the trial with a lead of 7 cycles (zone 0x3D, start pair 192, energies 19,469, 21,454 and 23,439). They left the east port at core cycles 4587 to 4590, and the next trial's sector rose at 4579. The lines are in ``excerpts/window_reset_bench.txt``.
 - ``signoff run signoff/edenton_mds_1ghz.toml --only lock,design,bench,coverage,mutants`` (0.999 ns): lock and design passed; bench passed 15 of 16 runs, and bench, coverage and mutants are open on the locked ``stats_follow`` as in ``signoff/pending``.
-- ``make bench-slow`` (1.111 ns): design passed, bench 16 of 16, coverage 99.6% of lines and 98.25% of branches, mutants 28 of 30 and 19 of 20, with survivors 15, 28 and 106. These are the figures of the release run of 98f942d. The draw holds no mutant of ``valid_pipe``'s reset, so the new case kills none that it holds.
-
+- ``make bench-slow`` (1.111 ns): design passed, bench 16 of 16, coverage 99.6% of lines and 98.25% of branches, mutants 28 of 30 and 19 of 20, with survivors 15, 28 and 106. These are the figures of the release run of 98f942d. None of the drawn mutants lies on the line of this fault (``mutants/mutants.csv``), and the new case changed no mutant's verdict.
 - CI replica: a clean clone of ad742c2 run with an empty ``HOME`` through ``.ci/run``, 8 threads, printed ``ci: 8 passed, 0 failed`` after 11 min 25 s, with ``window_reset`` passing at both periods in ``make bench-extra``.
 
 Not run or open
