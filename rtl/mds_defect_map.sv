@@ -49,7 +49,7 @@ module mds_defect_map (
   logic        accept_write;
   logic        fetch_wanted;
   logic        fetch;
-  logic        apb_turn;           // an APB read lost the last contest with a fetch
+  logic        apb_turn;           // the APB read has waited a cycle
   logic        sent;
   logic [1:0]  held;
   logic        unfetched;
@@ -58,7 +58,8 @@ module mds_defect_map (
   // ARBITRATION
   // At most two records are held past the map, so a fetch never finds both registers full.
   // A fetch and an APB read take turns, because with two-pair windows the detector's writes
-  // and the east drain could otherwise hold an APB read off for a whole sector.
+  // and the east drain could otherwise hold an APB read off for a whole sector. A read that has
+  // waited a cycle, behind a record write or a fetch, takes the next cycle without a record write.
   assign full = waiting == MAP_DEPTH;
   assign accept_write = rec_write && !full;
   assign held = 2'(rec_valid) + 2'(spare_valid) + 2'(fetch_pending);
@@ -72,14 +73,15 @@ module mds_defect_map (
       apb_turn <= 1'b0;
     end else if (apb_grant) begin
       apb_turn <= 1'b0;
-    end else if (apb_read && fetch) begin
+    end else if (apb_read) begin
       apb_turn <= 1'b1;
     end
   end
 
+  // A record that finds the ring full is dropped and writes no row.
   always_comb begin
     map_ce = rec_write || fetch || apb_read;
-    map_we = rec_write;
+    map_we = accept_write;
     map_wdata = rec_word;
     if (rec_write) begin
       map_addr = write_addr;
@@ -165,8 +167,11 @@ module mds_defect_map (
   end
 
   // CHECKS
-  // Ahead of an APB read come at most two record writes (a window's and a sector's short last
-  // window's) and one fetch, so it is granted in its fourth cycle at the latest.
+  // An APB read waits in its arrival cycle for a record write or a fetch, and after that only for
+  // record writes. Writes fall in two cycles in a row only at a sector's end, for its last two-pair
+  // window and its short last window, and never in three. So at most three cycles go ahead of a
+  // read, a fetch in its arrival cycle and then those two writes, and it is granted in its fourth
+  // cycle at the latest.
   logic [2:0] apb_wait;
 
   always_ff @(posedge clk) begin
@@ -177,7 +182,7 @@ module mds_defect_map (
     end
   end
 
-  // An APB read goes ahead of a wanted fetch only after it has lost a cycle to one.
+  // An APB read goes ahead of a wanted fetch only after it has waited a cycle.
   always @(posedge clk) begin
     if (!rst && apb_read) begin
       apb_read_served: assert (apb_wait <= 3'd3);
