@@ -182,12 +182,13 @@ bench-slow: $(BENCH_SLOW)/design.json
 	  --out build/signoff/ci_bench1111
 
 # EXTRA BENCH
-# The cases of the mends in 281b8f4 and of the minimum core reset in mid-sector are run by the
-# locked testbench at the design's period and at 1.111 ns, with the RTL's assertions compiled in.
+# The cases of the mends in 281b8f4, of the minimum core reset in mid-sector and of a map row read
+# after an overflow are run by the locked testbench at the design's period and at 1.111 ns, with
+# the RTL's assertions compiled in.
 # Verilator prints its own lines after the bench's verdict, so those are dropped before the last
 # line is read. SOURCES can name other RTL to show that the cases fail on it.
 BENCH_EXTRA := build/bench_extra
-BENCH_EXTRA_CASES := profile_loads sector_counts refused_reset window_reset
+BENCH_EXTRA_CASES ?= profile_loads sector_counts refused_reset window_reset overflow_row
 BENCH_EXTRA_PERIODS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') 1.111
 BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv \
   tb/models/fakeregfile_64x64.sv scripts/icg_model.v
@@ -206,10 +207,29 @@ bench-extra:
 	done; done; \
 	[ $$failed = 0 ] || { echo "bench-extra: $$failed runs failed"; exit 1; }
 
+# MAP BENCH
+# The unit bench of the defect map control, with the map SRAM's model and the RTL's assertions
+# compiled in. MAP_RTL can name another map control to show that the bench fails on it, and
+# MAP_ASSERT=--no-assert leaves the RTL's assertions out, so that the bench's own checks are seen.
+BENCH_MAP := build/bench_map
+MAP_RTL ?= rtl/mds_defect_map.sv
+MAP_ASSERT ?= --assert
+.PHONY: bench-map
+bench-map:
+	@rm -rf $(BENCH_MAP) && mkdir -p $(BENCH_MAP)
+	verilator --binary --timing $(MAP_ASSERT) -Wno-fatal -j $(THREADS) --top-module mds_defect_map_tb -Mdir $(BENCH_MAP)/obj \
+	  $(MAP_RTL) rtl/mds_sram_2048x39.sv tb/models/fakeram7_2048x39.sv tb/mds_defect_map_tb.sv \
+	  > $(BENCH_MAP)/build.log 2>&1 || (tail $(BENCH_MAP)/build.log; false)
+	@$(BENCH_MAP)/obj/Vmds_defect_map_tb > $(BENCH_MAP)/run.log 2>&1; \
+	  grep "^map bench\|^MAP BENCH ERROR" $(BENCH_MAP)/run.log | head -n 40; \
+	  last=$$(grep -v "^- " $(BENCH_MAP)/run.log | tail -n 1); echo "$$last"; \
+	  [ "$$last" = "MAP BENCH PASS" ] || { echo "bench-map: failed"; exit 1; }
+
 # CI
 # The landing check: model tests, the bench with coverage and mutants, the flow through
 # placement with its reports, sign-off's early check, our floorplan and four-state checks, and
-# the function checks with the bench at 1.111 ns, and the cases of the port mends at both periods.
+# the function checks with the bench at 1.111 ns, the extra cases at both periods, and the unit
+# bench of the defect map control.
 ci:
 	/usr/bin/python3 -m pytest -q model/test_model.py
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
@@ -219,7 +239,8 @@ ci:
 	scripts/xcheck
 	$(MAKE) bench-slow
 	$(MAKE) bench-extra
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) bench-map
+	@echo "ci: 9 passed, 0 failed"
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the final database unless told otherwise.
@@ -227,7 +248,7 @@ CHECKS_DB ?= $(BUILD)/final.odb
 .PHONY: checks check-vt check-x check-x-netlist check-rules check-clocks check-idle-power check-scan check-cases check-idle-case \
   check-handoff-case signoff
 # The rule report runs after the idle-power check, whose measured ratio it shows.
-checks: check-vt check-x check-x-netlist check-clocks check-idle-power check-rules check-scan
+checks: check-vt check-x check-x-netlist check-clocks check-idle-power check-rules check-scan bench-map
 check-vt: $(CHECKS_DB)
 	$(ODB_SCRIPT) scripts/vt_mix.py $(CHECKS_DB)
 check-x:
