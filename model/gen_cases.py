@@ -1838,6 +1838,37 @@ def run_window_reset(case):
     case.finish()
 
 
+# RUN 17: A MAP ROW READ WHILE ITS RECORD WAITS AFTER AN OVERFLOW
+OVERFLOW_PAIRS = 4400               # 2,200 two-pair windows that all flag, 152 more than the ring holds
+
+
+def run_overflow_row(case):
+    flood = Zone(0x58, case.rng, iv=[63] * 8)
+    case.begin(flood.number)
+    case.configure([flood])
+    case.write(mds.DEFECT_CFG, 0x000)
+    case.settle()
+    # rec_ready low from before the rise until the reads below, so the first record waits on the
+    # east port and the ring is full from its 2,048th record on, with the write address at row 0
+    case.idle(200, ready=0)
+    rise, fall = case.sector(sector_data(case, flood, OVERFLOW_PAIRS, scale=1.5), flood.number)
+    case.idle(400)
+    case.read(mds.MAP_STATUS, at=fall + mds.DRAIN_CYCLES + MERGE_BUDGET, expect=mds.MAP_DEPTH)
+    case.read(mds.MAP_DROPS, expect=OVERFLOW_PAIRS // 2 - mds.MAP_DEPTH)
+    case.read(mds.EVENTS, expect=mds.RECORD | mds.MAP_OVERFLOW)
+    for row in (0, 1, mds.MAP_DEPTH - 1):
+        case.read(map_address(row, 0))
+        case.read(map_address(row, 1))
+    case.settle()
+    ready_cycle = case.now
+    case.idle(3 * mds.MAP_DEPTH + 500, ready=1)
+    case.read(mds.MAP_STATUS, at=ready_cycle + 3 * mds.MAP_DEPTH + MARGIN, expect=0)
+    case.read(map_address(0, 0))
+    case.read(map_address(0, 1))
+    case.notes.append(('flood', rise))
+    case.finish()
+
+
 RUNS = [
     ('workload', run_workload, 101,
      'three zones, an idle stretch, back-to-back sectors, throughput and latency figures'),
@@ -1889,6 +1920,10 @@ RUNS = [
     ('window_reset', run_window_reset, 1616,
      'core resets of the 4-cycle minimum in mid-sector, falling 3 to 17 cycles before the trigger '
      'of a flagged window, each followed by a recorded sector'),
+    ('overflow_row', run_overflow_row, 1717,
+     'rec_ready low through a sector of 2,200 flagged two-pair windows, then reads of the map row of '
+     'the oldest waiting record, which waits on the east port, of the next row and of the last row '
+     'kept, and of row 0 again after the drain'),
 ]
 
 
@@ -2138,6 +2173,31 @@ def check_window_reset(case, model):
         raise CaseError('window_reset: the sectors from the first trial on are not all recorded')
 
 
+def check_overflow_row(case, model):
+    rise = dict(case.notes)['flood']
+    sector = sector_of(model, rise)
+    windows = flagged(sector)
+    if not sector.recorded or len(windows) != OVERFLOW_PAIRS // 2:
+        raise CaseError('overflow_row: %d of %d windows flagged' % (len(windows), OVERFLOW_PAIRS // 2))
+    if len(model.records) != mds.MAP_DEPTH:
+        raise CaseError('overflow_row: %d records, not the %d that the ring holds' % (len(model.records),
+                                                                                  mds.MAP_DEPTH))
+    # The row reads must give the records kept there, and the last dropped record must differ from
+    # the oldest kept one, so that a dropped record written over it is seen.
+    first = [model.records[0], model.records[1], model.records[-1]]
+    reads = [c for c, k in zip(case.commands, case.checks)
+             if k and k['kind'] == 'read' and mds.MAP_BASE <= c.address < mds.MAP_BASE + 8 * mds.MAP_DEPTH]
+    expected = []
+    for record in first + first[:1]:
+        word = record & ((1 << 39) - 1)
+        expected += [word & 0xFFFFFFFF, word >> 32]
+    if [c.data for c in reads] != expected or any(c.mask != 0xFFFFFFFF for c in reads):
+        raise CaseError('overflow_row: the map row reads do not give the kept records')
+    last = (sector.zone << 31) | (windows[-1][1] << 15) | windows[-1][2]
+    if last == model.records[0] & ((1 << 39) - 1):
+        raise CaseError('overflow_row: the last dropped record equals the oldest kept one')
+
+
 SCENARIO_CHECKS = {
     'workload': check_workload,
     'defect_burst': check_defect_burst,
@@ -2153,6 +2213,7 @@ SCENARIO_CHECKS = {
     'sector_counts': check_sector_counts,
     'refused_reset': check_refused_reset,
     'window_reset': check_window_reset,
+    'overflow_row': check_overflow_row,
 }
 
 
@@ -2227,8 +2288,8 @@ and the model places the access there in all of its runs. The bench's clock phas
 this repeats in every run. A change to the stimulus ahead of these sectors can still move the
 read at the fall. A cycle earlier it fails, and any later it passes without testing the fall cycle.
 
-The runs ``profile_loads``, ``sector_counts``, ``refused_reset`` and ``window_reset`` are not part
-of the bench in ``design.json``. Sign-off runs them as an extra bench of the same testbench, and
+The runs ``profile_loads``, ``sector_counts``, ``refused_reset``, ``window_reset`` and
+``overflow_row`` are not part of the bench in ``design.json``. Sign-off runs them as an extra bench of the same testbench, and
 ``make bench-extra`` runs each of them at 0.999 ns and at 1.111 ns.
 
 In ``profile_loads`` the zone changes in every cycle, or once inside a load, so each load ends on
@@ -2262,6 +2323,15 @@ falls, once the profile has loaded again. The reset must drop the cut window, so
 are one from each cut sector and then five from a last sector that runs whole. Pairs that a
 reset leaves valid in the detector are judged when its gated clock next runs, at the next
 sector's first pairs, and their records fall between those of two sectors.
+
+In ``overflow_row`` ``rec_ready`` is low from before the rise of a sector of 4,400 pairs whose
+2,200 two-pair windows all flag, so the ring is full from its 2,048th record on, with the write
+address back at row 0, and the last 152 records are dropped. While the first record still waits
+on the east port, reads of rows 0, 1 and 2,047 must return the records kept there, and row 0 must
+still hold its record after the drain. The last dropped record differs from the one in row 0, so
+a dropped record written over the oldest waiting one is seen. A record that reaches the east port
+in place of a dropped one needs the east port and a map read at exact cycles, which the model
+does not place; the unit bench ``tb/mds_defect_map_tb.sv`` has those cases.
 
 .. list-table::
    :header-rows: 1

@@ -81,8 +81,10 @@ names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the interface ignores APB4 protection and the byte offset within a word"
 
 # BENCHES
-# Cases for the mends of 281b8f4 and for the minimum core reset in mid-sector, in the locked testbench
+# Cases for the mends of 281b8f4, for the minimum core reset in mid-sector and for a map row read
+# after an overflow, in the locked testbench
 [[extra_bench]]
 top = "edenton_mds_tb"
 files = ["tb/edenton_mds_tb.sv"]
-plusargs = ["+test=profile_loads", "+test=sector_counts", "+test=refused_reset", "+test=window_reset"]
+plusargs = ["+test=profile_loads", "+test=sector_counts", "+test=refused_reset", "+test=window_reset",
+            "+test=overflow_row"]
