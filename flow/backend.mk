@@ -1,4 +1,4 @@
-FINAL_STAGE ?= 15_eco
+FINAL_STAGE ?= 16_eco
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast
 export QT_QPA_PLATFORM := offscreen
@@ -64,11 +64,23 @@ $(BUILD)/15_eco.odb: $(BUILD)/14_eco.odb $(BUILD)/14_eco.spef flow/eco.tcl
 	  $(OPENROAD) -log $(LOGS)/15_eco.log flow/eco.tcl > /dev/null
 	@grep "^eco:" $(LOGS)/15_eco.log
 
+$(BUILD)/15_eco.spef: $(BUILD)/15_eco.odb flow/extract.tcl
+	FLOW_STAGE=15_eco $(OPENROAD) -log $(LOGS)/15_extract.log flow/extract.tcl > /dev/null
+	@grep "^extract:" $(LOGS)/15_extract.log
+
+$(BUILD)/16_eco.odb: $(BUILD)/15_eco.odb $(BUILD)/15_eco.spef flow/eco.tcl
+	FLOW_SDC=constraints/func.sdc FLOW_ECO_FROM=15_eco FLOW_ECO_TO=16_eco \
+	  $(OPENROAD) -log $(LOGS)/16_eco.log flow/eco.tcl > /dev/null
+	@grep "^eco:" $(LOGS)/16_eco.log
+
 # FINAL DATABASE
-# Sign-off reads final.odb and final.gds. They follow FINAL_STAGE, the second ECO round's database
+# Sign-off reads final.odb and final.gds. They follow FINAL_STAGE, the third ECO round's database
 # unless told otherwise. At 1.000 ns the first round's own buffers ended over the slew limit on
 # extracted wires (0.4155 ns at SS behind the scan output of a chain in the first 1 GHz release
-# run), and only a second round reads their parasitics.
+# run), and only a second round reads their parasitics. In release 2.2's first release run the
+# second round split a clock leaf again, and a scan path behind the new buffer, timed on wire-load
+# estimates, missed hold by 15.2 ps at FF on extracted wires, so a third round reads the second
+# round's parasitics.
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb
 	ln -sf $(FINAL_STAGE).odb $@
 $(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb

@@ -1,18 +1,10 @@
 # PORT REGISTERS
-# Registers on paths from or to a functional port, scan ports aside.
+# Registers on paths from or to a port, the ends of the scan chains included: sign-off times
+# scan_in and scan_out in func and holds those registers to the same 50 ps of the mean clock
+# arrival as the others.
 proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
   set registers [dict create]
   foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
     dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
@@ -25,19 +17,30 @@ proc port_registers {} {
 }
 
 # LEAF SPLIT
-# A leaf net of the tree whose sinks lie far apart can break the clock slew limit. The sinks
+# A leaf net of the tree whose sinks lie far apart can break the clock slew limit. The registers
 # farther from its driver get a BUFx12 of their own at their centre. SRAM clock pins are left to
 # their own delay buffers. Port registers stay on the leaf, because sign-off holds their clock
 # arrival to 50 ps of their mean and the split buffer adds about 30 ps, which put five input
 # registers 52.3 ps late at SS in the first run with the port mends.
+#
+# Only register clock pins move. The tree can also hang a register on a net above the leaves, and
+# moving the far half of such a net's loads moves whole leaves behind the new buffer. In release
+# 2.2's first release run the tree stage and both ECO rounds did so on a net of
+# u_datapath.clk_loader, which then had two new buffers in a row in front of leaf buffers: chain
+# 2's last register, u_datapath.u_profile_loader.field_lv[5], came 91.2 ps from the mean clock
+# arrival at SS, a scan path behind them missed hold by 15.2 ps at FF, and the net, whose loads the
+# rounds had made all tree cells, was rerouted off M6 and M7 as a trunk net. A register moved off
+# such a net leaves it to the tree cells, so the trunk stage routes it on M6 and M7.
 proc split_clock_leaves {limit prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ports [port_registers]
   set leaf_nets [dict create]
+  set register_pins [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
+    dict set register_pins [get_full_name $pin] 1
     if {[get_property $pin slew_max_rise] > $limit} {
       set net [get_nets -of_objects $pin]
       dict set leaf_nets [get_full_name $net] $net
@@ -49,7 +52,8 @@ proc split_clock_leaves {limit prefix} {
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
     set sinks {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+      if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]
+          || ![dict exists $register_pins [get_full_name $pin]]} {
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
