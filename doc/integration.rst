@@ -480,3 +480,40 @@ The figures are from release 2.1's release run of 98f942d, from sign-off's repor
 
 ``make handoff`` built the release 2.1 folder from the database of the release run of 98f942d (``final.odb`` sha256 8b6f82ce...), in its clone moved to 72bb787, whose rule report also measures the trunk's double spacing. Its abstract passed ``scripts/check_lef.py``, and its plain OpenSTA check gave the sign-off slack in both modes with no unconstrained endpoint (+12.263 ps setup and +18.031 ps hold in ``func`` at SS). Its README states sign-off's verdict, OPEN, and the rule report's, PASS. The rule report found no block shape on a reserved track, no trunk shape below M6 outside the 1 um pin windows, no shape of another net closer than 0.064 um to the trunk on M6 and M7, and no padding miss. The folder of the release run of edc8462, whose rule report failed on 15 trunk shapes on M2 to M5, is replaced by this one.
 
+
+Release 2.2
+-----------
+
+Release 2.2 replaces release 2.1 in the same slot. It mends two behaviours of the defect map, so that the interface's sentences hold as they stand: a record that finds 2,048 records waiting is dropped and counted and changes no row of the map, so every waiting record reaches the east port and a map read returns the record kept in its row, and an APB map read is served in its fourth cycle at the latest. In release 2.1 a dropped record was written into the row of the oldest waiting record, and a map read could be served in its fifth cycle. Firmware that reads map rows after an overflow, or counts records east against ``MAP_DROPS``, now sees the same totals. The block was laid out anew in the same outline. The floorplan check's pin comparison (in CI, on the placed database) found all 203 signal pins as in release 1.1's abstract, and the new abstract has 14 VDD and 15 VSS straps on M9, the counts of release 2.1's abstract (their rectangles were not compared). The scan chains keep their lengths (612 or 613 flops on ``core_clk`` and 99 on ``apb_pclk``), but their order comes from the new placement, so pattern generation must read release 2.2's ``scan_chains.txt``.
+
+The figures are from release 2.2's release run of f8fa068, from sign-off's report and the hand-off folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (release run of 98f942d)
+     - Release 2.2 (release run of f8fa068)
+   * - Setup slack, ``func``, SS / TT / FF
+     - +12.3 / +153.0 / +199.8 ps
+     - +19.0 / +141.5 / +173.2 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +18.0 / +17.0 / +10.0 ps
+     - +21.6 / +16.2 / +10.0 ps
+   * - Clock insertion and skew at SS
+     - 269 ps, 72 ps
+     - 270 ps, 89 ps
+   * - Registers on port paths, furthest from the mean clock arrival (limit 5% of the period)
+     - 28.3 ps
+     - 31.0 ps
+   * - Static IR drop per rail at 4.5 mW per SRAM
+     - 2.52% (17.7 mV)
+     - 2.52% (17.7 mV)
+   * - Power, workload at TT
+     - 85.5 mW
+     - 85.6 mW
+   * - Unconstrained endpoints in the stand-alone ``shift`` SDC at SS
+     - 0
+     - 0
+
+``make handoff`` built the release 2.2 folder from the database of the release run of f8fa068 (``final.odb``, a link to ``16_eco.odb``, sha256 46c35146...), in the same clone. Its abstract passed ``scripts/check_lef.py``, and its plain OpenSTA check gave the sign-off slack in both modes with no unconstrained endpoint (+19.040 ps setup and +21.562 ps hold in ``func`` at SS). Its README states sign-off's verdict, OPEN, and the rule report's, PASS. The folder of release 2.1 is replaced by this one.

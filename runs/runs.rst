@@ -316,3 +316,23 @@ One row for each run that decided something. Slack is at SS with 5% derates, 30 
      - 0 router markers, 0 DRC markers
      - 65,990 synthesized, 68,642 placed
      - ``port_mends.rst``
+   * - release run of release 2.2 (map mends), clean clone, empty build folder, ``SIGNOFF_ARGS=--record``
+     - 924479e
+     - sign-off: SIGNOFF FAIL on hold (one scan path, -15.2 ps at FF, -9.7 ps at TT) and port skew (91.2 ps at SS, the end of chain 2), both behind clock-leaf splits that moved leaf buffers; rule report FAIL on 60 trunk shapes off M6 and M7
+     - +10.5 (SS), +140.9 (TT), +191.1 (FF)
+     - 0
+     - -15.2 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 66,100 synthesized, 69,163 placed
+     - ``map_mends.rst``
+   * - release run of release 2.2 (register-only leaf split, third ECO round), clean clone, empty build folder, ``SIGNOFF_ARGS=--record``
+     - f8fa068
+     - sign-off and our own checks: SIGNOFF OPEN on the locked ``stats_follow`` case, every other check passed; every own check passed, the map control's unit bench among them, with 0 trunk shapes off M6 and M7
+     - +19.0 (SS), +141.5 (TT), +173.2 (FF)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 66,100 synthesized, 69,209 placed
+     - ``map_mends.rst``

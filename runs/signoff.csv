@@ -24,19 +24,19 @@ edenton_mds_1ghz,bench_latency_cycles,31
 edenton_mds_1ghz,bench_load_end_ns,20462
 edenton_mds_1ghz,bench_load_start_ns,14460
 edenton_mds_1ghz,bench_samples_per_cycle,2
-edenton_mds_1ghz,cell_area_um2,8336.7
+edenton_mds_1ghz,cell_area_um2,8378.29
 edenton_mds_1ghz,core_area_um2,36232.9
 edenton_mds_1ghz,die_area_um2,37082.8
 edenton_mds_1ghz,excepted_endpoints,484
 edenton_mds_1ghz,exceptions,18
-edenton_mds_1ghz,hold_slack_ns,0.010032
+edenton_mds_1ghz,hold_slack_ns,0.010018
 edenton_mds_1ghz,max_delays_ns,16
 edenton_mds_1ghz,period_ns,1
-edenton_mds_1ghz,power_mw,85.5266
-edenton_mds_1ghz,setup_slack_ns,0.012263
-edenton_mds_1ghz,synth_cells,65990
+edenton_mds_1ghz,power_mw,85.5621
+edenton_mds_1ghz,setup_slack_ns,0.01904
+edenton_mds_1ghz,synth_cells,66100
 edenton_mds_1ghz,timed_endpoints,21918
-edenton_mds_1ghz,wire_length_um,400496
+edenton_mds_1ghz,wire_length_um,405989
 edenton_mds_eco,bench_idle_end_ns,16081
 edenton_mds_eco,bench_idle_start_ns,12748
 edenton_mds_eco,bench_latency_cycles,31
